@@ -1,0 +1,437 @@
+Medellin-GE specification
+=========================
+
+Medellin-GE is the vertex geometry engine of the smartwatch graphics processor.
+It transforms, lights and clip-tests vertices in IEEE binary32 and hands
+clip-space position, packed color and clip codes to primitive setup. A
+microcode sequencer issues one 64-bit microword per cycle to ``LANES`` SIMD
+lanes (two in this implementation), each with a pipelined fused multiply-add,
+and to one special-function unit (SFU) that all lanes share. The block is
+built flat as the level ``medellin_ge`` in ASAP7 for 800 MHz at the slow
+corner (SS, 0.63 V, 100 C).
+
+This page is the authority on behaviour. The ports and registers are listed in
+:doc:`interface`, the SFU arithmetic in :doc:`sfu`, and the findings of the
+plan's review in :doc:`design_review`.
+
+
+Normal operation
+----------------
+
+You load a microcode program over AXI4-Lite, set the vertex stride and the
+loop bounds, write the constants of the first draw through the state port and
+set ``CTRL.RUN``. Vertices then stream in on the vertex port, and one output
+record per vertex leaves on the output port in input order.
+
+Vertex ``v`` of a draw goes to lane ``v mod LANES``. The vertex port collects
+vertices into batches. A batch holds at most a quota of vertices per lane that
+depends on the stride, and closes when it is full or when the beat with
+``vtx_last`` arrives, so that a batch never holds two draws.
+
+.. table:: Batch quota per lane
+
+   ======  ====================  ===========================
+   Stride  Vertices per lane     Beats per lane buffer used
+   ======  ====================  ===========================
+   1       64                    64
+   2       32                    64
+   3       20                    60
+   4       16                    64
+   ======  ====================  ===========================
+
+The quota is even, so the two-vertex loop body of the microcode never has an
+odd tail in a full batch. The last batch of a draw can be short. Lane ``l``
+then holds ``ceil((n - l) / LANES)`` of the batch's ``n`` vertices.
+
+The microcode is one loop body, the words from ``LOOP_START`` to ``LOOP_END``
+inclusive. Every iteration of the body processes one pair of vertices in each
+lane, slot 0 and slot 1, so iteration ``i`` of a batch works on the lane's
+vertices ``2i`` and ``2i + 1``. The sequencer steps from ``LOOP_END`` back to
+``LOOP_START`` with no lost cycle, and starts the next batch with no lost cycle
+when that batch is ready. Address arithmetic wraps at 1,024, so a body may
+cross the top of the microcode memory.
+
+
+Microword
+---------
+
+A microword controls one multiply-add per lane, or one SFU operation, with its
+operand reads, its register write, its record writes and its lane mask. The
+all-zero word does nothing, because its lane mask is zero.
+
+.. table:: Microword fields
+
+   =======  ==========  ==================================================================
+   Bits     Field       Meaning
+   =======  ==========  ==================================================================
+   5:0      dst         Destination register
+   6        wr          Write the result to ``dst``
+   12:7     ra          Register read for source A
+   14:13    sa          Source A: 0 register ``ra``, 1 input element, 2 constant element, 3 the value 1.0
+   20:15    rb          Register read for source B
+   22:21    sb          Source B: 0 register ``rb``, 1 input element, 2 constant element, 3 the value 1.0
+   28:23    rc          Register read for source C
+   30:29    sc          Source C: 0 register ``rc``, 1 input element, 2 constant element, 3 the value +0.0
+   31       slot        Vertex slot of the pair (0 or 1)
+   33:32    in_beat     Beat of the slot's vertex that is read
+   36:34    in_elem     32-bit element of that beat (element ``e`` is bits ``32e+31:32e``)
+   44:37    k_row       Constant row
+   46:45    k_elem      32-bit element of the constant row
+   47       k_indexed   Add the lane's index register to ``k_row``
+   50:48    mask        Lane mask, bit ``l`` for lane ``l`` (bits at and above ``LANES`` are ignored)
+   52:51    sfu         0 multiply-add, 1 reciprocal square root, 2 log2, 3 exp2
+   53       out_en      Write the result into the slot's output record
+   56:54    out_word    Record word written by ``out_en``
+   57       out_pack    Write ``unorm8(result)`` into byte ``out_word[1:0]`` of record word 4 instead
+   58       emit_en     Copy the input element into record word ``emit_word``
+   61:59    emit_word   Record word written by ``emit_en``; the value 5 loads the index register instead
+   62       retire      Send the slot's record to the output buffer after this word's record writes
+   63       negate      Negate the product
+   =======  ==========  ==================================================================
+
+Every word reads one input element and one constant element, and all three
+multiply-add sources may select either of them. A lane is active for a word
+when its mask bit is set and it holds a vertex in the word's slot during a
+real iteration (see `Waits and flush iterations`_). An inactive lane writes
+nothing, loads no index, emits nothing and retires nothing.
+
+A multiply-add word computes ``(negate ? -(A*B) : A*B) + C`` in each lane. Its
+result is written to register ``dst`` when ``wr`` is set, and to the output
+record when ``out_en`` is set. An SFU word (``sfu`` not zero) sends source A
+of each active lane to the SFU. The SFU result is written to ``dst`` when
+``wr`` is set, in the SFU's own write slot. An SFU word makes no multiply-add
+register write and ignores ``out_en``. Its emit and retire fields act as in any
+other word.
+
+A constant read broadcasts element ``k_elem`` of row ``k_row`` of the active
+constant bank to every lane. With ``k_indexed`` set, the row is
+``(k_row + index) mod 256``, where ``index`` is the index register of the
+lowest-numbered lane in the word's mask. The bank has one read port, so a
+skinning program issues each palette read once per lane, with one mask bit set.
+An ``emit_word`` of 5 loads the low eight bits of the input element into the
+active lanes' index registers. The load is seen by indexed reads of words
+issued two or more words later. The index registers are not reset.
+
+
+Pipeline and forwarding
+-----------------------
+
+.. table:: Pipeline stages
+
+   =========  =================================================================================
+   Stage      Work
+   =========  =================================================================================
+   F          Program counter to the four microcode banks, SRAM read, four-way bank mux into the instruction register
+   D          Decode, lane activity, read addresses of the register file, constant bank and input buffers, bypass selects
+   R          Register file, constant and input buffer data, three-source bypass, operand registers
+   X1 to X5   Fused multiply-add, one rounding, result register at the end of X5
+   W          Result register (the W register). Register file write at the end of W. Record writes
+   W2         W delayed one cycle, the second bypass source. Output buffer write of a retired record
+   =========  =================================================================================
+
+The microcode is statically scheduled. A word may use a multiply-add result 6
+issued words after the word that produced it, and no interlock stalls it. The
+loop from R through X1 to X5 and back into R through the bypass is exactly six
+cycles long.
+
+.. table:: Where an operand read of register ``r`` comes from
+
+   =====================================  ===================================================
+   Issue distance to the producing word   Value read
+   =====================================  ===================================================
+   6                                      The producer's W register, if it wrote ``r`` in this lane
+   7                                      The producer's W2 register, if it wrote ``r`` in this lane
+   8 or more                              Register file
+   5 or less                              The value from before the producer's write
+   =====================================  ===================================================
+
+At distance 7 the register file is written on the same clock edge that samples
+the read address, so the read returns the old contents and W2 supplies the
+result. W and W2 carry a write bit for each lane. A lane forwards only from its
+own writes, so a result written under a lane mask is never forwarded to the
+other lane, and that lane reads its own older value. When W and W2 both match,
+the nearer producer wins.
+
+The register file has one write port, shared by W and the SFU. An SFU word
+issued as word ``n`` writes lane ``k`` on the register file edge that the W
+stage of word ``n + 2 + k`` would use. Its result can be read by words issued
+``10 + k`` or more words after it, from the register file. The SFU has no
+bypass. The microcode must not schedule a multiply-add write in those words.
+If it does, the W write takes the port, the SFU result is dropped and the
+sticky ``STATUS.WRITE_CONFLICT`` bit is set. A conflict counts when W writes
+any lane and the SFU writes any lane on the same edge.
+
+The SFU serves one lane per cycle. A second SFU word issued fewer than
+``LANES`` words after the previous one is dropped whole, writes nothing and
+sets the sticky ``STATUS.SFU_OVERLAP`` bit. An SFU word with no active lane
+is not sent to the SFU.
+
+.. table:: Lane-dependent microcode timing
+
+   =====  ==============================  ====================================  ====================================
+   LANES  SFU writes, in words after it   SFU result usable, words after it     Indexed constant reads per palette read
+   =====  ==============================  ====================================  ====================================
+   1      2                               10                                    1 word
+   2      2 and 3                         11 (lane 0 from 10)                   2 words
+   3      2, 3 and 4                      12 (lane 0 from 10, lane 1 from 11)   3 words
+   =====  ==============================  ====================================  ====================================
+
+
+Waits and flush iterations
+--------------------------
+
+The sequencer decides at each iteration boundary what the next iteration is.
+It continues with the next pair of the current batch, or starts the next batch
+when every pair of the current batch has issued. A batch can start when its
+input buffers are closed and its output buffers are free, and ``CTRL.RUN`` is
+set. The constant banks swap at that boundary if the batch starts a draw that a
+commit applies to (see `Constant banks and the state port`_).
+
+When the next iteration cannot start and words with an active lane are still
+in the pipeline or the SFU, the sequencer issues a flush iteration. That is the
+loop body issued with every lane inactive, so it writes nothing. It repeats
+flush iterations until no active work is left, and then waits with the pipeline
+empty. Waits therefore never separate words that are in flight, and the static
+schedule of the bypass, the write port and the SFU holds across every wait.
+The last vertices of a draw also retire without waiting for the next draw.
+
+Clearing ``CTRL.RUN`` stops the sequencer at the next iteration boundary, after
+the same flush. ``STATUS.RUNNING`` reads 1 while ``CTRL.RUN`` is 1, and after
+``CTRL.RUN`` is cleared until the pipeline is empty and the sequencer has
+stopped. Pairs of a batch that have not issued wait, and
+continue when ``CTRL.RUN`` is set again.
+
+Each lane's pipeline, the SFU and each lane's clip and pack logic sit behind
+their own clock gates, opened by the valid bits of the words that they hold. A
+lane with no vertex in a slot stays gated, and flush iterations keep every
+lane gated.
+
+
+Arithmetic
+----------
+
+Every value is IEEE binary32. Subnormal inputs are read as zero of the same
+sign everywhere.
+
+The multiply-add rounds once, to nearest even. Let ``r`` be the exact value of
+``(+/-)A*B + C``. A nonzero ``r`` is rounded to 24 significant bits with an
+unbounded exponent, giving ``r'``. If ``|r'|`` is at least 2^128 the result is
+an infinity, and if ``|r'|`` is below 2^-126 the result is a zero, in both
+cases with the sign of ``r``. Otherwise the result is ``r'``. An exact zero
+``r`` from a zero product and a zero C is -0 only when both are negative
+(the product's sign is ``sign(A) xor sign(B) xor negate``). An exact zero from
+the cancellation of nonzero terms is +0. A NaN input, infinity times zero, or
+an infinite product plus an infinite C of the other sign gives the quiet NaN
+``0x7fc00000``, the only NaN that the engine produces. An infinite product
+plus a finite C is the product. A finite product plus an infinite C is C.
+
+The SFU computes reciprocal square root, log2 and exp2 with the algorithm and
+error bounds of :doc:`sfu`, and x^y is ``exp2(y * log2(x))`` in microcode.
+
+``unorm8(x)`` is 0 for a NaN, and otherwise ``x`` clamped to [0, 1] (a -0
+counts as 0), multiplied by 255 exactly and rounded to the nearest integer,
+ties to even.
+
+
+Output records and clip codes
+-----------------------------
+
+Each lane assembles two records, one for each slot. A record is eight 32-bit
+words and is sent as one 256-bit output beat, word ``k`` in bits
+``32k+31:32k``.
+
+.. table:: Output record
+
+   ====  ==================================================================
+   Word  Contents
+   ====  ==================================================================
+   0-3   Clip-space x, y, z and w, written by ``out_en``
+   4     Packed color (RGBA, R in bits 7:0), written by ``out_pack`` bytes or by ``emit_en``
+   5     Clip codes in bits 5:0, bits 31:6 zero, filled at retire
+   6-7   Free for ``out_en`` or ``emit_en``
+   ====  ==================================================================
+
+Record writes happen in the W stage in issue order. Within one word the emit
+is applied first, then the ``out_en`` or ``out_pack`` write, then the retire,
+which takes the record with this word's own writes. The retire computes the
+clip codes from words 0 to 3, writes the record to the lane's output buffer at
+the vertex's place in the batch, and clears the record to zero. An emit takes
+the input element that the same word reads. Words of a record that the
+program never writes are therefore zero. Every program must retire each slot
+exactly once per iteration, after its last record write, and retire slot 0
+before slot 1, because the output port sends a lane's records in the order
+in which they were retired.
+
+The clip tester compares x, y and z with w and -w by IEEE ordered comparison
+after flushing subnormals. Bit 0 is set when ``x >= -w`` is false, bit 1 when
+``x <= w`` is false, bits 2 and 3 likewise for y, and bits 4 and 5 for z. A
+NaN coordinate sets both bits of its axis, and a NaN w sets all six. -0 and +0
+compare equal.
+
+
+Vertex input
+------------
+
+A vertex is ``STRIDE`` beats of 256 bits (1 to 4). The port fills the input
+buffer of each lane in turn, one vertex at a time, starting at beat address 0.
+Beat ``b`` of the lane's vertex ``j`` is stored at address ``j * STRIDE + b``,
+which is also where the microcode's ``in_beat`` and ``slot`` point.
+
+Each lane has two input buffers, and the buffers of both lanes with the same
+index form one batch set. Batches use the sets in turn, starting with set 0
+after reset. The port fills one set while the sequencer reads the other. When
+the set being filled closes and the other set is still in use, ``vtx_ready``
+falls until the sequencer releases it, which happens once the last word of
+that batch's last iteration has read it.
+
+``vtx_last`` marks the last beat of a draw, and must fall on the last beat of a
+vertex. If it comes earlier, that vertex is processed with the beats received,
+and its other beats read unspecified data. The first beat accepted after reset
+or after a ``vtx_last`` beat starts a draw. The port accepts one beat per cycle
+while the set being filled has room.
+
+``STRIDE`` can be written only while ``STATUS.RUNNING`` is 0 and
+``STATUS.INPUT_EMPTY`` is 1. Any other write to it, and any value outside 1
+to 4, returns SLVERR and changes nothing.
+
+
+Output port
+-----------
+
+The output buffers are paired with the input buffers, so a batch that used
+input set ``s`` writes output set ``s``. A batch can start only when its
+output set is free, which happens once every vertex of the batch that used it
+before has been accepted at the output port.
+
+The output port sends each retired vertex as soon as every vertex before it in
+input order has been sent, so a batch streams out while it is processed.
+Vertex ``v`` of a batch comes from lane ``v mod LANES`` at place
+``v div LANES``. ``out_last`` is set on the last vertex of a batch that was
+closed by ``vtx_last``. ``out_data`` and ``out_last`` hold while ``out_valid``
+is high and ``out_ready`` is low.
+
+
+Constant banks and the state port
+---------------------------------
+
+Two 256x128 banks hold the matrices, the skinning palette and the light state.
+One bank is active and read by the lanes. The state port writes rows of the
+other, the shadow bank, one 128-bit row per beat at ``st_addr``. The beat with
+``st_last`` commits the shadow bank.
+
+A commit applies to the first draw whose first vertex beat is accepted after
+the ``st_last`` beat. When the two beats are accepted on the same edge, the
+commit applies to the draw that this vertex beat starts. The banks swap before
+the first batch of that draw issues. When the port is between draws (its last
+accepted beat carried ``vtx_last``, or none has come since reset) and no batch
+is waiting or in process, the banks swap at once instead. The outcome
+therefore follows the order of transfers at the ports, never the lanes'
+progress.
+
+``st_ready`` is low from the ``st_last`` beat until the swap has happened and
+the last word that reads the old active bank has left the R stage. A second
+commit therefore always waits for the first one's swap. After a swap the
+former active bank is the shadow. Rows that a commit does not write keep their
+contents from two commits earlier, and are unknown after reset, so every
+commit must write every row that its draws read. Bank 0 is active after a
+core reset, and the constant contents survive a core reset.
+
+
+Microcode access
+----------------
+
+The microcode memory holds 1,024 words in four banks of 256. It is mapped into
+the AXI4-Lite space as two 32-bit halves per word (:doc:`interface`). A write to
+the lower half goes to a 64-bit holding register, and a write to the upper half
+also writes the whole holding register into the memory. Byte strobes select the
+bytes of the holding register that change. Reads return the addressed half of
+the memory word. The microcode can be read and written only while
+``STATUS.RUNNING`` is 0. Other accesses return SLVERR and change nothing. The
+microcode memory is not cleared by a reset.
+
+
+Clocks, resets and modes
+------------------------
+
+The block has one clock port, ``clk``, at 800 MHz. The AXI4-Lite domain runs on
+``axi_clk`` at 400 MHz, generated inside by the integrated clock gate
+``u_axi_clock_gate`` on ``clk``. It is opened by the phase input
+``axi_clk_en``, which the SoC drives high in exactly every other ``clk`` cycle,
+the cycle that ends on a rising edge of its bus clock. ``axi_clk`` therefore
+has the edges 1, 2 and 5 of ``clk``. Both domains hang on one clock tree, and
+their crossings are synchronous. Register accesses cross between them with a
+four-phase request and acknowledge handshake, so a reset of either domain alone
+leaves the other idle and consistent.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain. Every other flip-flop has a synchronous reset or none. Every ready
+output is gated by its domain's synchronized reset, so no handshake completes
+on the edge at which a reset is asserted, nor while it is held. A transfer
+offered in the first cycle after a reset is released waits until the port's
+ready output rises, and is then taken normally.
+
+.. table:: What a reset of one domain does
+
+   ==============  =============================================================================================
+   Reset           Effect
+   ==============  =============================================================================================
+   ``rst_n``       Sequencer stopped, ``CTRL.RUN`` 0, every core register to its reset value, input and output
+                   buffers empty (beats and records held are lost), commit and pending swap cleared, bank 0
+                   active. Microcode, constant and register file contents are kept. ``vtx_ready`` and ``st_ready``
+                   low, ``out_valid`` low. AXI accesses to core registers and the microcode complete at once with
+                   SLVERR, ``AXI_STATUS.CORE_RESET`` reads 1 and ``irq`` is low. The AXI domain is not disturbed.
+   ``axi_rst_n``   AXI slave idle, any transfer in progress abandoned with no response, ``irq`` low, every
+                   ``s_axi_`` ready output low. A core access already handed to the core domain completes there
+                   whole or not at all. The core domain and the vertex, state and output ports go on.
+   ==============  =============================================================================================
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_enable`` are 0. In
+``shift``, both are 1 and ``clk`` runs at 100 MHz. ``scan_mode`` bypasses the
+reset synchronizers and forces every clock gate on, ``u_axi_clock_gate``
+included, so every scan flip-flop shifts on ``clk``. The design has eight scan
+chains of about equal length, stitched by placement, with the AXI domain's
+flip-flops together in one chain. The synchronizers' flip-flops have an
+asynchronous reset, which no ASAP7 scan flip-flop has, so they stay off the
+chains.
+
+
+Throughput
+----------
+
+A position transform with clip test retires one vertex per lane every 16
+cycles. Each vertex needs 16 multiply-adds (a 4x4 matrix times a position), and
+the loop body interleaves two vertices per lane, eight chains of four
+dependent multiply-adds, so that every dependence is 8 words apart and no
+cycle is lost to the 6-cycle latency. The color in the position's beat passes
+through by an emit, and the clip codes come from the clip tester, so the body
+is 32 words for two vertices per lane.
+
+The figure ``lane_cycles_per_vertex`` is measured on a draw of at least 512
+vertices with ``out_ready`` held high and a new vertex beat offered in every
+cycle, as the number of ``clk`` cycles from the first output beat to the last,
+divided by the number of vertices per lane. The specification's limit is 16.0.
+
+
+Memories
+--------
+
+.. table:: Memories
+
+   ======================================  ==================  =====  ==============  =========
+   Use                                     Macro               Count  Size (um)       Wrapper
+   ======================================  ==================  =====  ==============  =========
+   Microcode, 1,024 x 64 in four banks     fakeram_256x64      4      16.72 x 42.0    ``ge_sram_256x64``
+   Register file, one copy per source      fakeregfile_64x64   3      8.36 x 28.0     ``ge_regfile_64x64``
+   Constant banks, active and shadow       fakeram_256x128     2      16.72 x 84.0    ``ge_sram_256x128``
+   Input buffers, two per lane             fakeram7_64x256     4      33.25 x 46.8    ``ge_sram_64x256``
+   Output buffers, two per lane            fakeram7_64x256     4      33.25 x 46.8    ``ge_sram_64x256``
+   ======================================  ==================  =====  ==============  =========
+
+The register file holds 64 registers of both lanes side by side (lane 0 in bits
+31:0, lane 1 in bits 63:32). Its three copies are written together through the
+one write port with a per-lane bit mask, and each copy serves one multiply-add
+source. Every memory has all its pins on one edge on M4. Their Liberty views
+are typical only, so timing applies a 10% derate to them. The models of
+``fakeram7_64x256`` and ``fakeregfile_64x64`` are the project's own (in
+``macros/``), because the kit ships none with the right ports.

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and reported
+the faults that they could show. The table keeps every finding with its fix
+and the test or run that covers it. A cover marked *planned* has not run yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Skinning writes r5 in lane 0 only and then in lane 1 only. A both-lane
+       read of r5 eight words later took lane 1's value for lane 0 too,
+       because forwarding matched the register number alone.
+     - High
+     - W and W2 carry a write bit per lane, and a lane forwards only from its
+       own writes.
+     - Bench run ``forwarding``: masked producers at distances 6, 7 and 8 in
+       each lane, against the model (*planned*).
+   * - R2
+     - A matrix-only commit left the shadow bank's other rows from two commits
+       earlier, or unknown after reset.
+     - High
+     - The interface states that unwritten rows keep their contents from two
+       commits earlier, and every commit must write every row that its draws
+       read.
+     - Bench run ``commits`` with a matrix-only commit between two full
+       commits (*planned*). Four-state simulation with an X check on constant
+       reads (*planned*).
+   * - R3
+     - With an SFU write slot 8 words out, a one-cycle wait at a buffer swap
+       let the SFU run on while issue stopped, so an SFU write met a W write
+       that the microcode had kept apart.
+     - High
+     - Waits happen only at an iteration boundary with no active work in
+       flight. Until that work has retired the sequencer issues flush
+       iterations, the loop body with every lane inactive, so the static
+       schedule holds across every wait (see R15 for why the pipeline is not
+       frozen instead).
+     - Bench run with gaps inserted before batches close on the lighting
+       case: the conflict bit stays clear and results match the model
+       (*planned*).
+   * - R4
+     - Stride 3 gave 21 vertices per lane and an odd tail for the two-vertex
+       loop, 16.3 to 16.8 cycles per vertex.
+     - Medium
+     - A full batch holds an even count per lane: 64, 32, 20 and 16 for
+       strides 1 to 4.
+     - Bench runs at every stride over several batches (*planned*).
+   * - R5
+     - Passing color through took a 17th input-buffer read per vertex.
+     - Medium
+     - The emit takes its element from the beat that the same word reads.
+     - Throughput run with color in the position's beat, and a case with
+       color in another beat (*planned*).
+   * - R6
+     - A commit for draw N+2 that arrived while draw N was in the lanes was
+       applied to draw N+1.
+     - High
+     - A commit applies to the first draw whose first vertex beat is accepted
+       after the ``st_last`` beat, with the same-edge case stated.
+     - Bench run ``commits``, repeated with the vertex source slowed, against
+       the model, and a directed same-edge case (*planned*).
+   * - R7
+     - A ready output from a synchronous-reset flip-flop took a beat on the
+       edge at which the buffer pointers reset, and the beat was lost.
+     - High
+     - Every ready output is gated by its domain's synchronized reset.
+     - Bench assertion that no handshake completes while a port's reset is
+       low, with resets at random offsets in the cycle (*planned*).
+   * - R8
+     - A status read during a long core reset hung the bus.
+     - Medium
+     - Core register and microcode accesses complete at once with SLVERR
+       while the core is in reset, and ``AXI_STATUS.CORE_RESET`` shows it.
+     - Bench run ``core_reset``: every register class during the reset and a
+       write at each phase around it (*planned*).
+   * - R9
+     - A schedule made for two lanes collided at three, because SFU writes
+       and indexed constant reads take one slot per lane.
+     - Medium
+     - ``CONFIG.LANES`` is readable, the specification gives the
+       lane-dependent timing for each value, and the test microcode is
+       generated for the chosen value.
+     - Lighting and skinning cases at the chosen ``LANES`` with the conflict
+       bit clear (*planned*). Size run that records the choice (*planned*).
+   * - R10
+     - About 3,100 macro inputs need 50 ps of hold. Repaired just above zero,
+       they fail together when hold uncertainty rises to 10 ps, and the repair
+       would pass the ECO's 4% cap.
+     - High
+     - Macro clock pins are clocked about 60 ps early so that skew meets their
+       hold. The base is repaired with the flow's ordinary margins, and the
+       hold-buffer share counts base and ECO together.
+     - Timing of the routed base with 10 ps hold uncertainty and a 125 ps
+       transition limit (*planned*).
+   * - R11
+     - A bus clock divided outside the block lagged ``clk`` by the divider's
+       delay, which the constraints could not see.
+     - High
+     - One clock port. ``axi_clk`` is generated inside by a clock gate,
+       opened by ``axi_clk_en``.
+     - Timing of both modes at SS and FF with the generated clock, and a bench
+       assertion on the ``axi_clk_en`` contract (*planned*).
+   * - R12
+     - One feed point per bump understated the drop at the 64x256 macro
+       columns, which draw about 2 W/mm2 (3.5 to 4.5% by the kit's figures).
+     - Medium
+     - Each bump feeds the M9 straps under its 16 um pad, and the mesh is
+       designed from each region's drop budget.
+     - IR run with the bump map as sources, with the drop of each region
+       (*planned*).
+   * - R13
+     - South-edge pins on M4 and M6 could not enter the block, because those
+       layers run horizontally.
+     - Medium
+     - South and notch pins on M5 and M7, west pins on M4 and M6.
+     - CI floorplan check of each pin's layer against its edge (*planned*).
+   * - R14
+     - The reviewer asked for a cell limit of 50,000 and a locked limits file
+       for the ECO.
+     - Not adopted
+     - The locked cell limit is a ceiling on the synthesized count, because
+       synthesis settings alone move it by half. The placed count is held to
+       about 50,000 by ``LANES`` and the project's own figure. The ECO's
+       targets are a late change and stand in its own sign-off configuration.
+     - Size run that records the placed count (*planned*), and the ECO's own
+       sign-off (*planned*).
+   * - R15
+     - Found while writing the specification. With R3's first fix, every wait
+       froze the pipeline. At the end of a draw the sequencer waits for the
+       next batch, so the last vertices stayed frozen in the pipeline until
+       another draw arrived, and ``out_last`` never came.
+     - High
+     - Waits happen only with an empty pipeline. Flush iterations drain the
+       active work first, as R3 describes.
+     - Every bench case ends a draw with no further input and waits for
+       ``out_last`` (*planned*).

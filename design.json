@@ -7,7 +7,33 @@
     "rtl/ge_sram_256x64.sv",
     "rtl/ge_sram_256x128.sv",
     "rtl/ge_sram_64x256.sv",
-    "rtl/ge_regfile_64x64.sv"
+    "rtl/ge_regfile_64x64.sv",
+    "rtl/ge_fma_booth.sv",
+    "rtl/ge_fma_csa.sv",
+    "rtl/ge_fma_align.sv",
+    "rtl/ge_fma_adder.sv",
+    "rtl/ge_fma_lzc.sv",
+    "rtl/ge_fma_round.sv",
+    "rtl/ge_fma.sv",
+    "rtl/ge_sfu_table.sv",
+    "rtl/ge_sfu_leading_zeros.sv",
+    "rtl/ge_sfu_prepare.sv",
+    "rtl/ge_sfu.sv",
+    "rtl/ge_axi_slave.sv",
+    "rtl/ge_control_registers.sv",
+    "rtl/ge_constant_bank.sv",
+    "rtl/ge_vertex_in.sv",
+    "rtl/ge_unorm8.sv",
+    "rtl/ge_clip_test.sv",
+    "rtl/ge_clip_pack.sv",
+    "rtl/ge_vertex_out.sv",
+    "rtl/ge_program_counter.sv",
+    "rtl/ge_decode.sv",
+    "rtl/ge_sequencer.sv",
+    "rtl/ge_operand_select.sv",
+    "rtl/ge_lane.sv",
+    "rtl/ge_register_file.sv",
+    "rtl/medellin_ge.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
@@ -24,9 +50,21 @@
     ],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=strides +seed=11",
+      "+test=lighting +seed=12",
+      "+test=skinning +seed=13",
+      "+test=forwarding +seed=14",
+      "+test=commits +seed=15",
+      "+test=conflict +seed=16",
+      "+test=same_edge +seed=17",
+      "+test=core_reset +seed=18",
+      "+test=axi_reset +seed=19",
+      "+test=axi +seed=20"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",

@@ -10,9 +10,10 @@ Ports
 -----
 
 Every vertex, state and output port signal goes straight into a flip-flop or
-comes straight out of one. The ready outputs pass one AND gate with their
-domain's synchronized reset after the flip-flop. The AXI4-Lite outputs come
-from flip-flops in the AXI domain.
+comes straight out of one. The ready and valid outputs pass one AND gate with
+their domain's synchronized reset after the flip-flop, so they fall as soon as
+a reset is asserted. The AXI4-Lite outputs come from flip-flops in the AXI
+domain.
 
 .. table:: Ports
 

@@ -82,7 +82,7 @@ all-zero word does nothing, because its lane mask is zero.
    52:51    sfu         0 multiply-add, 1 reciprocal square root, 2 log2, 3 exp2
    53       out_en      Write the result into the slot's output record
    56:54    out_word    Record word written by ``out_en``
-   57       out_pack    Write ``unorm8(result)`` into byte ``out_word[1:0]`` of record word 4 instead
+   57       out_pack    With ``out_en``, write ``unorm8(result)`` into byte ``out_word[1:0]`` of record word 4 instead
    58       emit_en     Copy the input element into record word ``emit_word``
    61:59    emit_word   Record word written by ``emit_en``; the value 5 loads the index register instead
    62       retire      Send the slot's record to the output buffer after this word's record writes
@@ -99,9 +99,10 @@ A multiply-add word computes ``(negate ? -(A*B) : A*B) + C`` in each lane. Its
 result is written to register ``dst`` when ``wr`` is set, and to the output
 record when ``out_en`` is set. An SFU word (``sfu`` not zero) sends source A
 of each active lane to the SFU. The SFU result is written to ``dst`` when
-``wr`` is set, in the SFU's own write slot. An SFU word makes no multiply-add
-register write and ignores ``out_en``. Its emit and retire fields act as in any
-other word.
+``wr`` is set, in the SFU's own write slot. Source A of an SFU word follows
+the same forwarding rules as a multiply-add operand. An SFU word makes no
+multiply-add register write and ignores ``out_en``. Its emit and retire fields
+act as in any other word, also when the SFU drops it.
 
 A constant read broadcasts element ``k_elem`` of row ``k_row`` of the active
 constant bank to every lane. With ``k_indexed`` set, the row is
@@ -161,10 +162,10 @@ If it does, the W write takes the port, the SFU result is dropped and the
 sticky ``STATUS.WRITE_CONFLICT`` bit is set. A conflict counts when W writes
 any lane and the SFU writes any lane on the same edge.
 
-The SFU serves one lane per cycle. A second SFU word issued fewer than
-``LANES`` words after the previous one is dropped whole, writes nothing and
-sets the sticky ``STATUS.SFU_OVERLAP`` bit. An SFU word with no active lane
-is not sent to the SFU.
+The SFU serves one lane per cycle. An SFU word issued fewer than ``LANES``
+words after the last SFU word that the SFU accepted is dropped whole, writes
+nothing and sets the sticky ``STATUS.SFU_OVERLAP`` bit. An SFU word with no
+active lane is not sent to the SFU, and neither counts nor sets the bit.
 
 .. table:: Lane-dependent microcode timing
 
@@ -253,9 +254,11 @@ words and is sent as one 256-bit output beat, word ``k`` in bits
 
 Record writes happen in the W stage in issue order. Within one word the emit
 is applied first, then the ``out_en`` or ``out_pack`` write, then the retire,
-which takes the record with this word's own writes. The retire computes the
+which takes the record with this word's own writes. ``out_en`` can write any
+word, and the retire overwrites word 5 with the clip codes. The retire computes the
 clip codes from words 0 to 3, writes the record to the lane's output buffer at
-the vertex's place in the batch, and clears the record to zero. An emit takes
+the vertex's place in the batch, and clears the record to zero. A core reset
+also clears both records of every lane. An emit takes
 the input element that the same word reads. Words of a record that the
 program never writes are therefore zero. Every program must retire each slot
 exactly once per iteration, after its last record write, and retire slot 0
@@ -275,7 +278,9 @@ Vertex input
 A vertex is ``STRIDE`` beats of 256 bits (1 to 4). The port fills the input
 buffer of each lane in turn, one vertex at a time, starting at beat address 0.
 Beat ``b`` of the lane's vertex ``j`` is stored at address ``j * STRIDE + b``,
-which is also where the microcode's ``in_beat`` and ``slot`` point.
+which is also where the microcode's ``in_beat`` and ``slot`` point. An
+``in_beat`` at or above ``STRIDE`` therefore reads a beat of the next
+vertex.
 
 Each lane has two input buffers, and the buffers of both lanes with the same
 index form one batch set. Batches use the sets in turn, starting with set 0
@@ -306,8 +311,8 @@ before has been accepted at the output port.
 The output port sends each retired vertex as soon as every vertex before it in
 input order has been sent, so a batch streams out while it is processed.
 Vertex ``v`` of a batch comes from lane ``v mod LANES`` at place
-``v div LANES``. ``out_last`` is set on the last vertex of a batch that was
-closed by ``vtx_last``. ``out_data`` and ``out_last`` hold while ``out_valid``
+``v div LANES``. ``out_last`` is set on the last vertex of a batch whose last beat carried
+``vtx_last``, also when that beat filled the batch. ``out_data`` and ``out_last`` hold while ``out_valid``
 is high and ``out_ready`` is low.
 
 
@@ -330,7 +335,11 @@ progress.
 
 ``st_ready`` is low from the ``st_last`` beat until the swap has happened and
 the last word that reads the old active bank has left the R stage. A second
-commit therefore always waits for the first one's swap. After a swap the
+commit therefore always waits for the first one's swap. Note that a swap
+claimed by a draw happens only once that draw's first batch has closed and
+issues, so a source that holds back vertex beats until it can send the next
+state beat will wait forever. The immediate swap does not wait for
+``CTRL.RUN``. After a swap the
 former active bank is the shadow. Rows that a commit does not write keep their
 contents from two commits earlier, and are unknown after reset, so every
 commit must write every row that its draws read. Bank 0 is active after a
@@ -366,8 +375,8 @@ leaves the other idle and consistent.
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its
 own domain. Every other flip-flop has a synchronous reset or none. Every ready
-output is gated by its domain's synchronized reset, so no handshake completes
-on the edge at which a reset is asserted, nor while it is held. A transfer
+and valid output is gated by its domain's synchronized reset, so no handshake
+completes on the edge at which a reset is asserted, nor while it is held. A transfer
 offered in the first cycle after a reset is released waits until the port's
 ready output rises, and is then taken normally.
 

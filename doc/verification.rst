@@ -1,0 +1,320 @@
+Medellin-GE verification
+========================
+
+Reference model
+---------------
+
+The reference model (``model/engine.py``) runs a microcode program on the
+transfers of the vertex and state ports, in the order in which the ports
+accept them, and returns the output records in port order and the STATUS
+sticky bits. It is written from :doc:`specification` and is exact to the bit.
+The SFU results come from the SFU's own reference, ``model/sfu.py``, which
+follows :doc:`sfu`.
+
+The model issues the loop body word by word and counts issue distance in
+issued words, as the hardware does across waits. It reproduces these parts
+of the specification:
+
+* the multiply-add on exact integers with one rounding to nearest even, the
+  flush of subnormal inputs and of results below 2^-126, the quiet NaN
+  ``0x7fc00000`` and the signs of zero, and ``unorm8`` and the clip codes,
+* lanes, batches and their quotas, iterations and tails, and lane activity,
+* operand reads at distances 6 and 7 from the W and W2 registers of the
+  lane's own writes, from the register file at 8 or more, and the older value
+  at 5 or less,
+* SFU write slots, the write conflict, the SFU overlap and the result latency,
+* index registers, seen two words after the load, and indexed constant reads
+  through the lowest lane of the mask,
+* record writes in issue order (emit, then ``out_en`` or ``out_pack``, then
+  retire), output order and ``out_last``,
+* double-buffered constants, where a commit applies to the first draw whose
+  first vertex beat is accepted after the ``st_last`` beat.
+
+Register-file contents, index registers and constant rows that were never
+written are held as unknown. An unknown value can pass through the
+arithmetic, but the model stops with an error when one reaches an output
+record, so a case never expects a value that the hardware would not define.
+
+The model leaves out what only illegal microcode or the port timing can show.
+It issues consecutive batches back to back, while the hardware may put flush
+iterations between them, so the exact issue distance across a flush is not
+modelled. The case generator therefore runs every case a second time with a
+flush iteration after each batch and requires the same outputs. The model
+also leaves out a ``vtx_last`` inside a vertex, reads of an input beat beyond
+``STRIDE``, STRIDE changes between draws, clearing ``CTRL.RUN`` during a
+draw, resets, and a ``st_last`` accepted on the same edge as a draw's first
+beat. Those are covered by directed testbench runs.
+
+The model also refuses a port order that can deadlock. After a commit that
+waits for its draw, the next state beat must come after the first batch of
+that draw has closed, because ``st_ready`` stays low until the swap.
+
+Test programs
+~~~~~~~~~~~~~
+
+``model/assembler.py`` turns Python calls such as ``fma(dst, K, IN, r(4),
+k=(0, 1), inp=(0, 1))`` into microwords with the field positions of the
+specification, and ``disassemble()`` prints a word back as text.
+``model/programs.py`` builds the test programs for a given ``LANES``. The
+larger ones are placed by a list scheduler that keeps every dependence at its
+distance, keeps register writes out of the SFU write slots and spaces SFU
+words by ``LANES``. A static check, ``lint()``, then confirms the body,
+around the loop as well.
+
+.. table:: Test programs at LANES 2
+
+   ==========  =====  ======  ================================================================
+   Program     Words  Stride  Work
+   ==========  =====  ======  ================================================================
+   throughput  32     1 to 4  4x4 transform of two vertices per lane, clip codes, color passed
+                              through by an emit from the position's beat
+   lighting    109    2       Clip transform, normal transform, N.L and N.H normalised with
+                              rsqrt, specular power through log2, a multiply-add and exp2,
+                              color packed with ``out_pack``
+   skinning    148    3       Two bones per vertex from an indexed palette (one read per lane,
+                              one-lane masks), weights, clip transform, color emitted from
+                              beat 2, and one indexed read under the full mask
+   forwarding  144    1       Masked producers at distances 5 to 8 ahead of readers, in every
+                              lane and for every operand source
+   conflict    48     1       An SFU result dropped by a W write, a lane-1 SFU result dropped
+                              by a lane-0 write, and an SFU word dropped by an overlap
+   specials    40     1       Clip transform with w read from the input, every source select
+                              on every operand, a negated chain, four bytes through unorm8
+   ==========  =====  ======  ================================================================
+
+Every program passes the static check, apart from the findings that it is
+written to cause: the forwarding program reads at distance 5 on purpose, and
+the conflict program has two write conflicts and one SFU overlap.
+
+Cases
+~~~~~
+
+``scripts/gen_cases.py`` builds each case from a program and data made from a
+fixed seed, runs the model, and writes the case files to ``tests/cases/``.
+
+.. table:: Cases at LANES 2
+
+   ==========  ==========  ======  ================  ======  =======  ====================================================
+   Case        Program     Stride  Draws (vertices)  Output  Sticky   Covers
+   ==========  ==========  ======  ================  ======  =======  ====================================================
+   workload    throughput  1       576               576     0x10000  Throughput figure, power activity
+   strides2    throughput  2       513, 64, 5        582     0x10000  Tails, a batch that is full on the ``vtx_last`` beat
+   strides3    throughput  3       515, 1, 37        553     0x10000  A draw with fewer vertices than lanes
+   strides4    throughput  4       517, 37, 3        557     0x10000  Loop body across word 1023
+   lighting    lighting    2       75, 9             84      0x10000  SFU slots and latency, waits
+   skinning    skinning    3       45, 3             48      0x10000  Index registers, row wrap at 256
+   forwarding  forwarding  1       23, 6             29      0x10000  Lane-masked forwarding
+   conflict    conflict    1       5, 2              7       0x10300  WRITE_CONFLICT and SFU_OVERLAP
+   commits     lighting    2       7, 150, 5, 9      171     0x10000  Commit order and partial commits
+   specials    specials    1       21, 16, 11        48      0x10000  Special values
+   ==========  ==========  ======  ================  ======  =======  ====================================================
+
+In ``commits``, full commits come before the first two draws. The third draw
+has no commit of its own, and a commit of the clip matrix alone is offered
+after its first beat, so that it applies to the fourth draw while the second
+draw is still in the lanes. The fourth draw therefore reads the new matrix
+and the light rows of the first commit. In ``specials``, each draw has its
+own commit, with a matrix that produces overflow, invalid products,
+cancellation or a NaN.
+
+Each case ``NAME`` is a set of ``$readmemh`` files, which begin with two
+comment lines that name the generator and the case.
+
+.. table:: Case files
+
+   ===============  =========  ==================================================================
+   File             Entry      Contents
+   ===============  =========  ==================================================================
+   NAME.ucode.hex   64 bits    Microcode words 0 to 1023, unused words 0
+   NAME.setup.hex   48 bits    AXI writes ``{address[15:0], data[31:0]}`` made before
+                               ``CTRL.RUN`` is set, ending with an entry whose top 16 bits are
+                               ``ffff``
+   NAME.vtx.hex     260 bits   Vertex beats ``{3'b0, last, data[255:0]}``
+   NAME.st.hex      160 bits   State beats ``{order[15:0], 7'b0, last, addr[7:0], data[127:0]}``
+   NAME.out.hex     260 bits   Expected output beats ``{3'b0, last, data[255:0]}``
+   NAME.meta.hex    32 bits    Counts of vtx, st and out entries, LANES, expected STATUS sticky
+                               bits (8, 9 and 16), stride, 0, 0
+   ===============  =========  ==================================================================
+
+State beat ``k`` may be offered only after ``order`` vertex beats have been
+accepted, and vertex beat ``j`` only after every state beat with ``order``
+at most ``j``. That fixes the order of transfers at the ports, which is all
+that the outputs depend on, so a testbench may add gaps and backpressure
+without changing the expected outputs.
+
+Regenerating and checking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make cases`` after a change to the model, the programs or the SFU
+reference, and commit the files in ``tests/cases/``. ``make model-test``
+runs ``model/selftest.py`` and then ``gen_cases.py --check``, which fails
+when a committed case differs from what the generator makes. The self-test
+compares the multiply-add with Python floats on exactly representable sums
+and with a separate fractions-based rounding on random operands, checks
+``unorm8`` and the clip codes, works vertices, forwarding, conflicts, index
+registers and commits by hand, and checks the throughput, lighting and
+skinning cases against double-precision arithmetic.
+
+To make cases for another lane count, run ``scripts/gen_cases.py --lanes 3
+--out DIR``. ``--list NAME`` prints the loop body of a case as text.
+
+
+Testbench
+---------
+
+The self-checking testbench ``tb/medellin_ge_tb.sv`` holds ``medellin_ge`` as
+``dut`` with its default parameters and works only through its ports. It is
+written from :doc:`specification` and :doc:`interface`. The expected records
+of the data path come from the cases above, and the directed tests build
+their own expected records from a small program whose results are exact
+integers. The AXI4-Lite master is in ``tb/axi_master.svh``, the case replay in
+``tb/case_replay.svh`` and the directed tests in ``tb/directed_tests.svh``.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at the period given by ``+period_ns``. ``axi_clk_en`` is high in
+every other cycle, and the testbench rebuilds the bus clock from ``clk`` and
+``axi_clk_en`` in the same way as the clock gate, so that its AXI4-Lite master
+changes its signals only after the rising edges of ``axi_clk``. Every input
+changes a quarter period after a rising edge, and outputs are sampled at the
+rising edge. ``+seed`` seeds the random gaps, back-pressure and reset offsets,
+so a run repeats exactly.
+
+A replay loads the microcode through the AXI4-Lite window, two halves per
+word. It writes only the words of the loop body and the other non-zero
+words, and skips words that already hold the value that the testbench last
+wrote there. It then makes the setup writes, clears the sticky bits, sets
+``CTRL.RUN`` and offers the vertex and state beats in the order that the case
+fixes. Every record taken at the output port is compared with the next
+expected one, and the first four that differ are printed with their index
+and the words that differ. After the last record the replay waits 64 cycles
+for any extra record, and then checks the STATUS sticky bits against the
+case, ``INPUT_EMPTY`` and ``OUTPUT_EMPTY``, and ``VERTEX_COUNT`` against the
+records taken since the last core reset. It stops the sequencer before the
+next case.
+
+.. table:: Traffic shapes of a replay
+
+   =================================  ==========================================================
+   Shape                              Ports
+   =================================  ==========================================================
+   Steady                             A beat is offered whenever the case order allows it,
+                                      ``out_ready`` is held high
+   Gaps                               60% of the beats are offered at once, the others after 1
+                                      to 24 idle cycles. ``out_ready`` alternates between high
+                                      for up to 12 cycles and low for up to 6
+   Slow vertex source                 4 to 40 idle cycles before every vertex beat, state beats
+                                      and ``out_ready`` as with gaps
+   Waits before batches close         The beat that closes a batch is held back until all but
+                                      the last iteration's records of the earlier batches have
+                                      left, and then for up to three loop bodies more, so the
+                                      sequencer runs out of work at a batch boundary.
+                                      ``out_ready`` is held high
+   =================================  ==========================================================
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+These checks run at every clock edge, whatever the test. A run fails when
+any of them fires.
+
+.. table:: Continuous checks
+
+   ====================================  ==========================================================
+   Condition                             Check
+   ====================================  ==========================================================
+   Always                                ``axi_clk_en`` differs from its value one cycle earlier
+   ``rst_n`` low                         ``vtx_ready`` and ``st_ready`` are low, and no vertex,
+                                         state or output beat is taken. From the second edge on,
+                                         ``out_valid`` is low
+   ``rst_n`` low, third bus edge on      ``irq`` is low
+   ``axi_rst_n`` low, at bus edges       The three ``s_axi_`` ready outputs are low and no response
+                                         is taken. From the second bus edge on, ``s_axi_bvalid``,
+                                         ``s_axi_rvalid`` and ``irq`` are low
+   Output record taken                   It equals the next expected record, and one is expected
+   AXI4-Lite write                       ``s_axi_awready`` equals ``s_axi_wready``, neither rises
+                                         before both channels are offered, and ``s_axi_bvalid``
+                                         comes after both were taken
+   AXI4-Lite access                      A response within 400 bus cycles
+   ====================================  ==========================================================
+
+Runs
+~~~~
+
+The runs are listed in ``design.json``. Each prints progress lines and ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that has not
+finished after 100,000 cycles.
+
+.. table:: Testbench runs
+
+   ========================  ============  ============================================================================
+   Run                       Review        Content
+   ========================  ============  ============================================================================
+   ``+test=workload``        R4, R5, R9    ``workload`` case, steady. Prints the throughput figure
+   ``+test=strides``         R4            ``strides2``, ``strides3`` and ``strides4`` with gaps
+   ``+test=lighting``        R3, R9        ``lighting`` with gaps, then with waits before batches close. The
+                                           conflict and overlap bits must stay clear
+   ``+test=skinning``        R5            ``skinning`` with gaps
+   ``+test=forwarding``      R1            ``forwarding`` and ``specials`` with gaps
+   ``+test=commits``         R2, R3, R6    ``commits`` with gaps, with a slow vertex source, and with waits before
+                                           batches close
+   ``+test=conflict``                      ``conflict`` with gaps, then ``irq`` against STATUS and IRQ_ENABLE while
+                                           the sticky bits are cleared one at a time
+   ``+test=same_edge``       R6            A commit beat taken on the edge of a draw's first vertex beat, once with
+                                           the previous draw in the lanes and once idle, then one edge after it (the
+                                           commit waits for the next draw, and a further state beat waits for that
+                                           swap), then one edge before it
+   ``+test=core_reset``      R7, R8        ``rst_n`` in mid-traffic of ``lighting`` in a cycle with an output record
+                                           offered, every register class read and written during the reset, the
+                                           reset values after it, microcode writes at 12 phases around the assertion
+                                           and ``LOOP_START`` writes at 7 phases around the release (the response
+                                           must agree with the outcome), a vertex beat, a state beat and an AXI4-Lite
+                                           read in the first cycle after the release, then a full ``lighting`` replay
+   ``+test=axi_reset``       R7            Three ``axi_rst_n`` pulses while ``skinning`` runs and background accesses
+                                           are in flight. ``ID`` is read from the first bus cycle after each release,
+                                           and an IRQ_ENABLE write cut by the reset must be whole or absent
+   ``+test=axi``                           Register fields and reset values, writes to read-only registers, unused
+                                           bits, byte strobes on registers and on the microcode holding register,
+                                           address before data and data before address, DECERR, microcode readback
+                                           across the bank boundaries, STRIDE and loop refusals, microcode access
+                                           while running, a loop body across word 1023, clearing RUN while batches
+                                           wait for the output port, W1C and ``irq``, and a write and a read offered
+                                           together
+   ========================  ============  ============================================================================
+
+During a core reset, the specification does not say whether ``ID`` and
+``CONFIG`` are registers of the AXI domain. The testbench accepts either OKAY
+with the register's value or SLVERR with 0 for these two.
+
+Running
+~~~~~~~
+
+You run the testbench through sign-off, from the project's root::
+
+   signoff run signoff/medellin_ge.toml --only design,bench
+
+The build takes about six minutes, and the eleven runs together take under
+one second of processor time. The log of each run is in
+``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file that repeats it.
+A run that fails stays in the list, and its key stands in ``tb/pending`` with
+the reason until the design passes it.
+
+The workload prints ``FIGURE lane_cycles_per_vertex``. It is the number of
+cycles between the edge that takes the draw's first record and the edge that
+takes its last record, divided by the vertices per lane (576 / ``LANES``).
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* A write of 1 to a sticky bit on the edge at which the bit is set, since that
+  edge can't be placed from the ports.
+* The wrap of ``VERTEX_COUNT`` at 2^32.
+* ``STRIDE`` written with partial strobes, because the specification does not
+  say whether the range check applies to the written data or to the merged
+  value.
+* A ``vtx_last`` beat inside a vertex, whose other beats read unspecified data.
+* Lane counts other than the default. The testbench reads ``CONFIG.LANES`` and
+  refuses a case made for another count.
+* The ``shift`` mode. ``scan_mode`` and ``scan_enable`` are held at 0, and scan
+  is covered by the scan shift simulation.

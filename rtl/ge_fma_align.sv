@@ -1,0 +1,21 @@
+// Multiply-add addend alignment
+
+module ge_fma_align (
+  input  logic [23:0] mantissa,
+  input  logic [6:0]  shift,
+  output logic [73:0] window,
+  output logic        sticky
+);
+
+  logic [23:0] lost;
+
+  // Place the addend at bits 73:50 and shift it down
+  assign window = {mantissa, 50'd0} >> shift;
+
+  // Collect the addend bits shifted below bit 0
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_lost
+    assign lost[bit_index] = mantissa[bit_index] & (shift > 7'(50 + bit_index));
+  end
+  assign sticky = |lost;
+
+endmodule

@@ -98,9 +98,10 @@ ignored.
 Registers
 ---------
 
-Registers in the AXI domain answer at all times. Core registers and the
-microcode window reach the core domain through the request and acknowledge
-handshake. Bytes whose strobe is low keep their value.
+``ID`` and ``AXI_STATUS`` are in the AXI domain and answer at all times. Every
+other register and the microcode window are in the core domain, reached
+through the request and acknowledge handshake. Bytes whose strobe is low keep
+their value.
 
 .. table:: Register map
 
@@ -124,7 +125,8 @@ Unused bits read 0. Every register resets to 0 except ``ID``, ``CONFIG`` and
 ``STRIDE``. ``LOOP_START`` and ``LOOP_END`` can be written only while
 ``STATUS.RUNNING`` is 0. ``STRIDE`` can be written only while
 ``STATUS.RUNNING`` is 0 and ``STATUS.INPUT_EMPTY`` is 1, and only with a value
-from 1 to 4.
+from 1 to 4 in bits 2:0 after the strobes are applied. Bits 31:3 are
+ignored.
 
 .. table:: STATUS
 

@@ -327,9 +327,10 @@ other, the shadow bank, one 128-bit row per beat at ``st_addr``. The beat with
 A commit applies to the first draw whose first vertex beat is accepted after
 the ``st_last`` beat. When the two beats are accepted on the same edge, the
 commit applies to the draw that this vertex beat starts. The banks swap before
-the first batch of that draw issues. When the port is between draws (its last
-accepted beat carried ``vtx_last``, or none has come since reset) and no batch
-is waiting or in process, the banks swap at once instead. The outcome
+the first batch of that draw issues. A commit that no draw has claimed yet is
+applied at once instead when the port is between draws (its last accepted beat
+carried ``vtx_last``, or none has come since reset) and no batch is waiting or
+in process. The outcome
 therefore follows the order of transfers at the ports, never the lanes'
 progress.
 
@@ -418,8 +419,9 @@ is 32 words for two vertices per lane.
 
 The figure ``lane_cycles_per_vertex`` is measured on a draw of at least 512
 vertices with ``out_ready`` held high and a new vertex beat offered in every
-cycle, as the number of ``clk`` cycles from the first output beat to the last,
-divided by the number of vertices per lane. The specification's limit is 16.0.
+cycle, as the number of ``clk`` cycles between the edge that takes the first
+output beat and the edge that takes the last, divided by the number of
+vertices per lane. The specification's limit is 16.0.
 
 
 Memories

@@ -227,10 +227,10 @@ Error bounds
    ===========================  =================  ======================  ==========================
    Function and range           Required           Measured largest        At operand
    ===========================  =================  ======================  ==========================
-   rsqrt                        2 ulp              RSQRT_ULP ulp           RSQRT_AT
-   log2, x in [0.5, 2)          2^-21 absolute     LOG2_ABS x 2^-21        LOG2_ABS_AT
-   log2, other x                2 ulp              LOG2_ULP ulp            LOG2_AT
-   exp2                         2 ulp              EXP2_ULP ulp            EXP2_AT
+   rsqrt                        2 ulp              1.414 ulp               1.0032083 (0x3f806921)
+   log2, x in [0.5, 2)          2^-21 absolute     0.255 x 2^-21           0.5077925 (0x3f01feb0)
+   log2, other x                2 ulp              1.262 ulp               0.2539020 (0x3e81ff70)
+   exp2                         2 ulp              0.847 ulp               -1.9103e-5 (0xb7a04020)
    ===========================  =================  ======================  ==========================
 
 The error is measured on ``model/sfu.py`` against Python's double-precision
@@ -240,10 +240,11 @@ result of ``x`` and of ``4x`` differ only in the exponent, so the run covers
 every rsqrt operand with all 2^24 mantissas of [1, 4). log2 was run on every
 mantissa with ``e`` from 120 to 134 (x from 2^-7 to 2^8), where the ulp of the
 result is smallest, and on every 257th mantissa of the other exponents. exp2
-was run on every operand of both signs with ``e`` from 120 to 133 (from
-2^-7 to 128 in magnitude), and on every 257th mantissa of the other exponents. The
-specification's exact results and every special operand are checked by
-``scripts/gen_sfu_vectors.py`` before it writes the vectors.
+was run on every operand of both signs with ``e`` from 120 to 133 (magnitudes
+from 2^-7 to 128), and on every 257th mantissa of the other exponents. No run
+found a result of the wrong sign, a wrong zero or infinity, or an exponent
+outside 1 to 254. The specification's exact results and every special operand
+are checked by ``scripts/gen_sfu_vectors.py`` before it writes the vectors.
 
 log2 near 1 meets its bound in absolute terms only. Its relative error grows
 as the result approaches zero, as the specification allows.

@@ -17,7 +17,7 @@ SUM_FRACTION = 28
 EXP2_FRACTION = 26
 MAGNITUDE_BITS = 36
 
-# Right shifts that truncate the two products
+# The curvature is truncated to the slope's fraction; the sum is formed exactly and truncated once
 CURVATURE_SHIFT = C2_FRACTION + SEGMENT_BITS + HIGH_OFFSET_BITS - SLOPE_FRACTION
 PRODUCT_SHIFT = SLOPE_FRACTION + SEGMENT_BITS + OFFSET_BITS - SUM_FRACTION
 
@@ -68,39 +68,37 @@ def _load_table():
     return _coefficients
 
 
-def interpolate_terms(table, c1, c2, offset):
-    """Return s1 * d * (c1 + s2 * c2 * d) in units of 2^-SUM_FRACTION."""
+def interpolate_product(table, c1, c2, offset):
+    """Return s1 * d * (c1 + s2 * c2 * d) exactly, in units of 2^-(SUM_FRACTION + PRODUCT_SHIFT)."""
     sign1, sign2 = TERM_SIGNS[table]
     high = offset >> (OFFSET_BITS - HIGH_OFFSET_BITS)
     curvature = (c2 * high) >> CURVATURE_SHIFT
     slope = (c1 << (SLOPE_FRACTION - C1_FRACTION)) + sign2 * curvature
-    product = (slope * offset) >> PRODUCT_SHIFT
-    return sign1 * product
+    return sign1 * slope * offset
 
 
-def _pack(value, scale):
-    """Round value * 2^(scale - SUM_FRACTION) to FP32, half away from zero."""
-    sign = 1 if value < 0 else 0
-    magnitude = -value if sign else value
+def _pack(sign, magnitude, scale):
+    """Round magnitude * 2^(scale - SUM_FRACTION) to FP32, half away from zero."""
     assert 0 < magnitude < (1 << MAGNITUDE_BITS)
     count = MAGNITUDE_BITS - magnitude.bit_length()
     normalized = magnitude << count
     fraction = (normalized >> (MAGNITUDE_BITS - 24)) & 0x7FFFFF
     round_bit = (normalized >> (MAGNITUDE_BITS - 25)) & 1
     exponent = 127 + MAGNITUDE_BITS - 1 - SUM_FRACTION - count + scale
-    assert 1 <= exponent <= 254
-    return (sign << 31) | (((exponent << 23) | fraction) + round_bit)
+
+    # exp2 of -126 reaches exponent 1 only through the rounding carry
+    packed = ((exponent << 23) | fraction) + round_bit
+    assert 1 <= packed >> 23 <= 254
+    return (sign << 31) | packed
 
 
-def _evaluate(table, segment, offset, base_shift, scale):
-    """Interpolate one segment and pack, adding base_shift (an integer) above the fraction."""
+def _evaluate(table, segment, offset, integer, scale):
+    """Interpolate one segment, add the integer part above the fraction, truncate the magnitude and pack."""
     c0, c1, c2 = _load_table()[table * 64 + segment]
-    if table == TABLE_LOG2:
-        base = (base_shift << SUM_FRACTION) + c0
-    else:
-        base = c0
-    value = base + interpolate_terms(table, c1, c2, offset)
-    return _pack(value, scale)
+    base = (integer << SUM_FRACTION) + c0
+    total = (base << PRODUCT_SHIFT) + interpolate_product(table, c1, c2, offset)
+    sign = 1 if total < 0 else 0
+    return _pack(sign, abs(total) >> PRODUCT_SHIFT, scale)
 
 
 def _fields(bits):
@@ -158,11 +156,11 @@ def exp2(bits):
     if sign and (exponent >= 134 or (exponent == 133 and mantissa > 0x7C0000)):
         return POSITIVE_ZERO
 
-    # Fixed point with EXP2_FRACTION fraction bits, truncated toward zero
+    # Fixed point with EXP2_FRACTION fraction bits; a negative operand takes the ones' complement
     significand = (1 << 23) | mantissa
     shift = 133 - exponent
     magnitude = (significand << (EXP2_FRACTION - 17)) >> shift
-    fixed = -magnitude if sign else magnitude
+    fixed = -magnitude - 1 if sign else magnitude
     integer = fixed >> EXP2_FRACTION
     fraction = fixed & ((1 << EXP2_FRACTION) - 1)
     segment = fraction >> OFFSET_BITS

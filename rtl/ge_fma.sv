@@ -68,7 +68,7 @@ module ge_fma (
   assign special_zero     = product_zero & zero_c;
   assign special_sign     = product_infinity ? product_sign : (infinity_c ? operand_c[31] : product_sign & operand_c[31]);
 
-  // Place the addend against the product. Bit 0 of the 76-bit window is the
+  // Place the addend against the product. Bit 0 of the 75-bit window is the
   // product's least significant bit, and an addend with a shift of zero sits at
   // bits 73:50. An addend larger than that is kept at the top, because the
   // product then only decides the rounding, which it still does from bits 47:0.
@@ -77,13 +77,15 @@ module ge_fma (
   assign addend_on_top = product_zero | distance[10];
   assign shift         = addend_on_top ? 7'd0 : ((distance > 11'd74) ? 7'd74 : distance[6:0]);
 
-  // Exponent of window bit 74
-  assign top_exponent = (addend_on_top & ~zero_c) ? ({3'd0, exponent_c} + 11'd1) : (exponent_sum - 11'd99);
+  // Exponent of window bit 74. A zero addend with a negative distance also
+  // takes the addend's reference, which is harmless because its product is
+  // below 2**-152 and flushes to zero.
+  assign top_exponent = addend_on_top ? ({3'd0, exponent_c} + 11'd1) : (exponent_sum - 11'd99);
 
-  logic [12:0][75:0] booth_rows;
-  logic [8:0][75:0]  level1;
-  logic [5:0][75:0]  level2;
-  logic [3:0][75:0]  level3;
+  logic [12:0][74:0] booth_rows;
+  logic [8:0][74:0]  level1;
+  logic [5:0][74:0]  level2;
+  logic [3:0][74:0]  level3;
 
   ge_fma_booth u_booth (
     .multiplicand (mantissa_a),
@@ -123,7 +125,7 @@ module ge_fma (
     );
   end
 
-  logic [3:0][75:0] x1_rows;
+  logic [3:0][74:0] x1_rows;
   logic [23:0] x1_mantissa_c;
   logic [6:0]  x1_shift;
   logic [10:0] x1_exponent;
@@ -153,13 +155,13 @@ module ge_fma (
 
   logic [73:0] window;
   logic        addend_sticky;
-  logic [75:0] addend;
-  logic [75:0] level4_sum;
-  logic [75:0] level4_carry;
-  logic [75:0] product_sum;
-  logic [75:0] product_carry;
-  logic [75:0] merged_sum;
-  logic [75:0] merged_carry;
+  logic [74:0] addend;
+  logic [74:0] level4_sum;
+  logic [74:0] level4_carry;
+  logic [74:0] product_sum;
+  logic [74:0] product_carry;
+  logic [74:0] merged_sum;
+  logic [74:0] merged_carry;
 
   ge_fma_align u_align (
     .mantissa (x1_mantissa_c),
@@ -169,7 +171,7 @@ module ge_fma (
   );
 
   // Invert the addend to subtract. The missing +1 is added in X3.
-  assign addend = {2'b00, window} ^ {76{x1_subtract}};
+  assign addend = {1'b0, window} ^ {75{x1_subtract}};
 
   ge_fma_csa u_level4 (
     .first  (x1_rows[0]),
@@ -195,8 +197,8 @@ module ge_fma (
     .carry  (merged_carry)
   );
 
-  logic [75:0] x2_sum;
-  logic [75:0] x2_carry;
+  logic [74:0] x2_sum;
+  logic [74:0] x2_carry;
   logic        x2_sticky;
   logic [10:0] x2_exponent;
   logic        x2_product_sign;
@@ -223,8 +225,8 @@ module ge_fma (
 
   // X3: carry-propagate add and magnitude
 
-  logic [75:0] total;
-  logic [75:0] total_plus_one;
+  logic [74:0] total;
+  logic [74:0] total_plus_one;
   logic        exact_difference;
   logic        negative;
   logic [74:0] magnitude;
@@ -236,19 +238,20 @@ module ge_fma (
     .sum_plus_one (total_plus_one)
   );
 
-  // Take the magnitude of a difference. With addend bits lost below the
-  // window, the difference is positive and its +1 is left out, so that the
-  // lost part stays a positive remainder in the sticky bit.
+  // Take the magnitude of a difference, whose sign is bit 74 because its size
+  // is below 2**74. With addend bits lost below the window, the difference is
+  // positive and its +1 is left out, so that the lost part stays a positive
+  // remainder in the sticky bit.
   assign exact_difference = x2_subtract & ~x2_sticky;
-  assign negative         = exact_difference & total_plus_one[75];
+  assign negative         = exact_difference & total_plus_one[74];
 
   always_comb begin
     if (negative) begin
-      magnitude = ~total[74:0];
+      magnitude = ~total;
     end else if (exact_difference) begin
-      magnitude = total_plus_one[74:0];
+      magnitude = total_plus_one;
     end else begin
-      magnitude = total[74:0];
+      magnitude = total;
     end
   end
 

@@ -13,8 +13,10 @@ module ge_fma_align (
   assign window = {mantissa, 50'd0} >> shift;
 
   // Collect the addend bits shifted below bit 0
-  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_lost
-    assign lost[bit_index] = mantissa[bit_index] & (shift > 7'(50 + bit_index));
+  always_comb begin
+    for (int index = 0; index < 24; index++) begin
+      lost[index] = mantissa[index] & (shift > 7'(50 + index));
+    end
   end
   assign sticky = |lost;
 

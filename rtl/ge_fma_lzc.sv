@@ -6,28 +6,29 @@ module ge_fma_lzc (
   output logic        zero
 );
 
-  logic [127:0] padded;
-  logic [254:0]      valid;
-  logic [254:0][6:0] partial;
+  logic [127:0]      valid;
+  logic [127:0][6:0] partial;
 
-  // Pad to a power of two below the least significant bit
-  assign padded = {value, 53'd0};
-
-  // Leaves, most significant bit first
-  for (genvar leaf = 0; leaf < 128; leaf++) begin : g_leaf
-    assign valid[127+leaf]   = padded[127-leaf];
-    assign partial[127+leaf] = 7'd0;
-  end
-
-  // Merge pairs up to the root
-  for (genvar depth = 0; depth < 7; depth++) begin : g_depth
-    for (genvar node = (1 << depth) - 1; node < (2 << depth) - 1; node++) begin : g_node
-      assign valid[node]   = valid[2*node+1] | valid[2*node+2];
-      assign partial[node] = valid[2*node+1] ? partial[2*node+1] : (partial[2*node+2] | 7'(1 << (6 - depth)));
+  // Merge pairs of nodes up a tree, most significant node first. Node n of a
+  // level is built from nodes 2n and 2n+1 of the level below.
+  always_comb begin
+    valid   = {value, 53'd0};
+    partial = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int node = 0; node < 64; node++) begin
+        if (node < (64 >> level)) begin
+          if (valid[127-2*node]) begin
+            partial[node] = partial[2*node];
+          end else begin
+            partial[node] = partial[2*node+1] | 7'(1 << level);
+          end
+          valid[127-node] = valid[127-2*node] | valid[126-2*node];
+        end
+      end
     end
   end
 
   assign count = partial[0];
-  assign zero  = ~valid[0];
+  assign zero  = ~valid[127];
 
 endmodule

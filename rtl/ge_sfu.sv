@@ -79,7 +79,7 @@ module ge_sfu
     end
   end
 
-  // Write pipeline: one lane bit per stage while that lane's result is to be written
+  // Carry one write bit per lane through the stages
 
   logic [LANES-1:0] stage_write       [STAGES];
   logic [5:0]       stage_destination [STAGES];
@@ -134,13 +134,14 @@ module ge_sfu
   assign write_lane        = stage_write[STAGES-1];
   assign write_destination = stage_destination[STAGES-1];
 
-  // Stage 1: select the lane, decode the operand
+  // Stage 1: select the lane, decode, read c2
 
   logic [31:0] fed_operand;
   logic [7:0]  prepare_address;
   logic [19:0] prepare_offset;
   logic [8:0]  prepare_scale;
   logic [3:0]  prepare_special;
+  logic [12:0] table_c2;
 
   always_comb begin
     fed_operand = '0;
@@ -163,108 +164,139 @@ module ge_sfu
     .special_negative (prepare_special[0])
   );
 
+  ge_sfu_table u_curvature_table (
+    .address (prepare_address),
+    .c0      (),
+    .c1      (),
+    .c2      (table_c2)
+  );
+
   logic [7:0]  decoded_address;
+  logic [12:0] decoded_c2;
   logic [19:0] decoded_offset;
   logic [8:0]  decoded_scale;
   logic [3:0]  decoded_special;
 
   always_ff @(posedge clk) begin
     decoded_address <= prepare_address;
+    decoded_c2      <= table_c2;
     decoded_offset  <= prepare_offset;
     decoded_scale   <= prepare_scale;
     decoded_special <= prepare_special;
   end
 
-  // Stage 2: coefficient lookup
-
-  logic [28:0] table_c0;
-  logic [19:0] table_c1;
-  logic [12:0] table_c2;
-
-  ge_sfu_table u_table (
-    .address (decoded_address),
-    .c0      (table_c0),
-    .c1      (table_c1),
-    .c2      (table_c2)
-  );
-
-  logic [1:0]  lookup_table;
-  logic [28:0] lookup_c0;
-  logic [19:0] lookup_c1;
-  logic [12:0] lookup_c2;
-  logic [19:0] lookup_offset;
-  logic [8:0]  lookup_scale;
-  logic [3:0]  lookup_special;
-
-  always_ff @(posedge clk) begin
-    lookup_table   <= decoded_address[7:6];
-    lookup_c0      <= table_c0;
-    lookup_c1      <= table_c1;
-    lookup_c2      <= table_c2;
-    lookup_offset  <= decoded_offset;
-    lookup_scale   <= decoded_scale;
-    lookup_special <= decoded_special;
-  end
-
-  // Stage 3: slope c1 +/- c2 * d with 21 fraction bits, from the top 13 bits of d
+  // Stage 2: multiply c2 by the top of d, read c1
 
   logic [25:0] curvature_product;
-  logic [14:0] curvature;
+  logic [19:0] table_c1;
+
+  assign curvature_product = decoded_c2 * decoded_offset[19:7];
+
+  ge_sfu_table u_slope_table (
+    .address (decoded_address),
+    .c0      (),
+    .c1      (table_c1),
+    .c2      ()
+  );
+
+  logic [7:0]  curved_address;
+  logic [19:0] curved_c1;
+  logic [14:0] curved_curvature;
+  logic [19:0] curved_offset;
+  logic [8:0]  curved_scale;
+  logic [3:0]  curved_special;
+
+  always_ff @(posedge clk) begin
+    curved_address   <= decoded_address;
+    curved_c1        <= table_c1;
+    curved_curvature <= curvature_product[25:11];
+    curved_offset    <= decoded_offset;
+    curved_scale     <= decoded_scale;
+    curved_special   <= decoded_special;
+  end
+
+  // Stage 3: form the slope
+
   logic [21:0] slope;
 
-  assign curvature_product = lookup_c2 * lookup_offset[19:7];
-  assign curvature         = curvature_product[25:11];
-  assign slope             = (lookup_table == 2'd3) ? {lookup_c1, 2'd0} + {7'd0, curvature}
-                                                    : {lookup_c1, 2'd0} - {7'd0, curvature};
+  assign slope = (curved_address[7:6] == 2'd3) ? {curved_c1, 2'd0} + {7'd0, curved_curvature}
+                                               : {curved_c1, 2'd0} - {7'd0, curved_curvature};
 
-  logic [1:0]  sloped_table;
-  logic [28:0] sloped_c0;
+  logic [7:0]  sloped_address;
   logic [21:0] sloped_slope;
   logic [19:0] sloped_offset;
   logic [8:0]  sloped_scale;
   logic [3:0]  sloped_special;
 
   always_ff @(posedge clk) begin
-    sloped_table   <= lookup_table;
-    sloped_c0      <= lookup_c0;
+    sloped_address <= curved_address;
     sloped_slope   <= slope;
-    sloped_offset  <= lookup_offset;
-    sloped_scale   <= lookup_scale;
-    sloped_special <= lookup_special;
+    sloped_offset  <= curved_offset;
+    sloped_scale   <= curved_scale;
+    sloped_special <= curved_special;
   end
 
-  // Stage 4: slope times d, truncated to 28 fraction bits
+  // Stage 4: multiply by d in two halves, read c0
 
-  logic [41:0] full_product;
+  logic [31:0] high_product;
+  logic [31:0] low_product;
+  logic        sloped_log2;
+  logic        sloped_negative;
+  logic [28:0] table_c0;
+  logic [36:0] base;
 
-  assign full_product = sloped_slope * sloped_offset;
+  assign high_product = sloped_slope * sloped_offset[19:10];
+  assign low_product  = sloped_slope * sloped_offset[9:0];
 
-  logic [1:0]  product_table;
-  logic [28:0] product_c0;
-  logic [22:0] product_term;
+  ge_sfu_table u_value_table (
+    .address (sloped_address),
+    .c0      (table_c0),
+    .c1      (),
+    .c2      ()
+  );
+
+  // Place c0 under the log2 exponent. A log2 result below 1 is summed as its
+  // magnitude, so its base enters negated.
+  assign sloped_log2     = sloped_address[7:6] == 2'd2;
+  assign sloped_negative = sloped_log2 & sloped_scale[8];
+  assign base            = sloped_log2 ? {sloped_scale, table_c0[27:0]} : {8'd0, table_c0};
+
+  logic        product_negative;
+  logic        product_subtract;
+  logic [36:0] product_base;
+  logic [31:0] product_high;
+  logic [31:0] product_low;
   logic [8:0]  product_scale;
   logic [3:0]  product_special;
 
   always_ff @(posedge clk) begin
-    product_table   <= sloped_table;
-    product_c0      <= sloped_c0;
-    product_term    <= full_product[41:19];
-    product_scale   <= sloped_scale;
-    product_special <= sloped_special;
+    product_negative <= sloped_negative;
+    product_subtract <= sloped_negative | (sloped_address[7] == 1'b0);
+    product_base     <= sloped_negative ? -base : base;
+    product_high     <= high_product;
+    product_low      <= low_product;
+    product_scale    <= sloped_log2 ? 9'd0 : sloped_scale;
+    product_special  <= sloped_special;
   end
 
-  // Stage 5: add c0 and, for log2, the exponent above the fraction; take the magnitude
+  // Stage 5: add in carry-save form, truncate the magnitude.
+  // A subtracted half product is inverted. The high half keeps its ten zero bits, so its
+  // +2^10 and the low half's +1 go into the zero bits under c0.
 
-  logic        sum_log2;
-  logic [36:0] sum_base;
-  logic [36:0] sum_value;
-  logic [35:0] absolute_value;
+  logic [55:0] base_operand;
+  logic [55:0] high_operand;
+  logic [55:0] low_operand;
+  logic [55:0] partial_sum;
+  logic [55:0] partial_carry;
+  logic [55:0] total;
 
-  assign sum_log2       = product_table == 2'd2;
-  assign sum_base       = sum_log2 ? {product_scale, product_c0[27:0]} : {8'd0, product_c0};
-  assign sum_value      = (product_table[1] == 1'b0) ? sum_base - {14'd0, product_term}
-                                                     : sum_base + {14'd0, product_term};
-  assign absolute_value = sum_value[36] ? 36'(-sum_value) : sum_value[35:0];
+  assign base_operand  = {product_base, 8'd0, product_subtract, 9'd0, product_subtract};
+  assign high_operand  = {{14'd0, product_high} ^ {46{product_subtract}}, 10'd0};
+  assign low_operand   = {24'd0, product_low} ^ {56{product_subtract}};
+  assign partial_sum   = base_operand ^ high_operand ^ low_operand;
+  assign partial_carry = {(base_operand[54:0] & high_operand[54:0]) | (base_operand[54:0] & low_operand[54:0])
+                          | (high_operand[54:0] & low_operand[54:0]), 1'b0};
+  assign total         = partial_sum + partial_carry;
 
   logic        magnitude_sign;
   logic [35:0] magnitude_value;
@@ -272,13 +304,13 @@ module ge_sfu
   logic [3:0]  magnitude_special;
 
   always_ff @(posedge clk) begin
-    magnitude_sign    <= sum_value[36];
-    magnitude_value   <= absolute_value;
-    magnitude_scale   <= sum_log2 ? 9'd0 : product_scale;
+    magnitude_sign    <= product_negative;
+    magnitude_value   <= total[54:19];
+    magnitude_scale   <= product_scale;
     magnitude_special <= product_special;
   end
 
-  // Stage 6: normalize and form the exponent
+  // Stage 6: normalize, form the exponent
 
   logic [5:0]  leading_zeros;
   logic [35:0] normalized;
@@ -306,7 +338,7 @@ module ge_sfu
     normal_special  <= magnitude_special;
   end
 
-  // Stage 7: round half away from zero and pack; specials take over
+  // Stage 7: round half away from zero, pack, apply specials
 
   logic [30:0] rounded;
 

@@ -23,7 +23,7 @@ module ge_sfu_prepare
   logic [8:0]  unbiased;
   logic        exp2_overflow;
   logic        exp2_underflow;
-  logic [7:0]  shift;
+  logic [60:0] shifted;
   logic [32:0] magnitude;
   logic [33:0] fixed;
 
@@ -41,10 +41,12 @@ module ge_sfu_prepare
   assign exp2_overflow  = ~sign & (exponent >= 8'd134);
   assign exp2_underflow = sign & ((exponent >= 8'd134) | ((exponent == 8'd133) & (mantissa > 23'h7c0000)));
 
-  // Convert the exp2 operand to fixed point with 26 fraction bits, truncated toward zero
-  assign shift     = 8'd133 - exponent;
-  assign magnitude = (shift[7:6] != 2'd0) ? 33'd0 : ({1'b1, mantissa, 9'd0} >> shift[5:0]);
-  assign fixed     = sign ? -{1'b0, magnitude} : {1'b0, magnitude};
+  // Convert the exp2 operand to fixed point with 26 fraction bits. The shift is the exponent
+  // less 96, which is {exponent[7], exponent[4:0]} in the range that matters. A negative operand
+  // takes the ones' complement, one unit of 2^-26 low, to save the carry chain of a negation.
+  assign shifted   = {37'd0, 1'b1, mantissa} << {exponent[7], exponent[4:0]};
+  assign magnitude = (~exponent[7] & ~(exponent[6] & exponent[5])) ? 33'd0 : shifted[60:28];
+  assign fixed     = sign ? ~{1'b0, magnitude} : {1'b0, magnitude};
 
   // Select the table segment, the offset in it and the result scale
   always_comb begin

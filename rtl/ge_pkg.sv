@@ -46,10 +46,6 @@ package ge_pkg;
   // Emit target that loads the lane index register instead of a record word
   localparam logic [2:0] EMIT_INDEX = 3'd5;
 
-  // Pipeline timing, in issued words
-  localparam int FMA_LATENCY      = 6;
-  localparam int SFU_WRITE_OFFSET = 8;
-
   // FP32 constants
   localparam logic [31:0] FP_ONE         = 32'h3f80_0000;
   localparam logic [31:0] FP_QUIET_NAN   = 32'h7fc0_0000;

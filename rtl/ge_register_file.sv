@@ -17,12 +17,14 @@ module ge_register_file #(
 
   // Multiply-add write from W
   input  logic [LANES-1:0]    w_write,
+  input  logic [LANES-1:0]    w_write_next,
   input  logic [5:0]          w_destination,
   input  logic [LANES*32-1:0] w_data,
 
   // Special-function unit write
   input  logic                sfu_write_valid,
   input  logic [LANES-1:0]    sfu_write_lane,
+  input  logic [LANES-1:0]    sfu_write_lane_next,
   input  logic [5:0]          sfu_write_destination,
   input  logic [31:0]         sfu_write_data,
 
@@ -34,26 +36,42 @@ module ge_register_file #(
   localparam int WIDTH  = 64 * MACROS;
 
   logic             w_any;
-  logic             write_enable;
   logic [5:0]       write_address;
   logic [WIDTH-1:0] write_data;
-  logic [WIDTH-1:0] write_mask;
-  logic [LANES-1:0] write_lanes;
+  logic [LANES-1:0] lanes_next;
+  logic [LANES-1:0] copy_lanes [3];
+  logic             copy_enable [3];
+  logic [WIDTH-1:0] copy_mask [3];
   logic [WIDTH-1:0] copy_data [3];
   logic [5:0]       copy_address [3];
 
   // Share the write port, W first
   assign w_any = |w_write;
-  assign write_enable = w_any || sfu_write_valid;
   assign write_address = w_any ? w_destination : sfu_write_destination;
-  assign write_lanes = w_any ? w_write : sfu_write_lane;
   assign write_data = WIDTH'(w_any ? w_data : {LANES{sfu_write_data}});
 
-  for (genvar l = 0; l < 2 * MACROS; l++) begin : gen_mask
-    if (l < LANES) begin : gen_used
-      assign write_mask[32*l +: 32] = {32{write_lanes[l]}};
-    end else begin : gen_unused
-      assign write_mask[32*l +: 32] = '0;
+  // Decide the written lanes a cycle early and keep one register set per copy. Each lane bit
+  // drives 32 mask pins of every copy, and one shared driver for all three copies misses timing.
+  assign lanes_next = (|w_write_next) ? w_write_next : sfu_write_lane_next;
+
+  for (genvar c = 0; c < 3; c++) begin : gen_lanes
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy_lanes[c] <= '0;
+      end else begin
+        copy_lanes[c] <= lanes_next;
+      end
+    end
+
+    assign copy_enable[c] = |copy_lanes[c];
+
+    for (genvar l = 0; l < 2 * MACROS; l++) begin : gen_mask
+      if (l < LANES) begin : gen_used
+        assign copy_mask[c][32*l +: 32] = {32{copy_lanes[c][l]}};
+      end else begin : gen_unused
+        assign copy_mask[c][32*l +: 32] = '0;
+      end
     end
   end
 
@@ -78,10 +96,10 @@ module ge_register_file #(
         .read_enable   (read_enable[c]),
         .read_address  (copy_address[c]),
         .read_data     (copy_data[c][64*m +: 64]),
-        .write_enable  (write_enable),
+        .write_enable  (copy_enable[c]),
         .write_address (write_address),
         .write_data    (write_data[64*m +: 64]),
-        .write_mask    (write_mask[64*m +: 64])
+        .write_mask    (copy_mask[c][64*m +: 64])
       );
     end
   end

@@ -66,6 +66,7 @@ module ge_sequencer
 
   // W stage
   output logic [LANES-1:0]     w_write,
+  output logic [LANES-1:0]     w_write_next,
   output logic [5:0]           w_destination,
   output logic [LANES-1:0]     w_valid,
   output logic                 w_slot,
@@ -357,6 +358,7 @@ module ge_sequencer
 
   // W stage outputs
   assign w_write = stage_write[STAGE_W];
+  assign w_write_next = stage_write[STAGE_X5];
   assign w_destination = stage_destination[STAGE_W];
   assign w_valid = stage_active[STAGE_W];
   assign {

@@ -14,6 +14,7 @@ module ge_sfu
   input  logic [LANES*32-1:0]   operand,
   output logic                  write_valid,
   output logic [LANES-1:0]      write_lane,
+  output logic [LANES-1:0]      write_lane_next,
   output logic [5:0]            write_destination,
   output logic [31:0]           write_data,
   output logic                  busy,
@@ -132,6 +133,7 @@ module ge_sfu
   end
 
   assign write_lane        = stage_write[STAGES-1];
+  assign write_lane_next   = stage_write[STAGES-2];
   assign write_destination = stage_destination[STAGES-1];
 
   // Stage 1: select the lane, decode, read c2

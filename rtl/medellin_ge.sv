@@ -145,6 +145,7 @@ module medellin_ge #(
   logic [5:0]           sfu_destination;
   logic                 sfu_write_valid;
   logic [LANES-1:0]     sfu_write_lane;
+  logic [LANES-1:0]     sfu_write_lane_next;
   logic [5:0]           sfu_write_destination;
   logic [31:0]          sfu_write_data;
   logic                 sfu_busy;
@@ -152,6 +153,7 @@ module medellin_ge #(
 
   // W stage
   logic [LANES-1:0]     w_write;
+  logic [LANES-1:0]     w_write_next;
   logic [5:0]           w_destination;
   logic [LANES-1:0]     w_valid;
   logic                 w_slot;
@@ -358,6 +360,7 @@ module medellin_ge #(
     .sfu_destination         (sfu_destination),
     .sfu_busy                (sfu_busy),
     .w_write                 (w_write),
+    .w_write_next            (w_write_next),
     .w_destination           (w_destination),
     .w_valid                 (w_valid),
     .w_slot                  (w_slot),
@@ -385,10 +388,12 @@ module medellin_ge #(
     .read_data_b           (register_data_b),
     .read_data_c           (register_data_c),
     .w_write               (w_write),
+    .w_write_next          (w_write_next),
     .w_destination         (w_destination),
     .w_data                (result),
     .sfu_write_valid       (sfu_write_valid),
     .sfu_write_lane        (sfu_write_lane),
+    .sfu_write_lane_next   (sfu_write_lane_next),
     .sfu_write_destination (sfu_write_destination),
     .sfu_write_data        (sfu_write_data),
     .write_conflict        (write_conflict)
@@ -460,6 +465,7 @@ module medellin_ge #(
     .operand           (sfu_operand),
     .write_valid       (sfu_write_valid),
     .write_lane        (sfu_write_lane),
+    .write_lane_next   (sfu_write_lane_next),
     .write_destination (sfu_write_destination),
     .write_data        (sfu_write_data),
     .busy              (sfu_busy),

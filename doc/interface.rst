@@ -78,7 +78,9 @@ its data. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle
 when both have been offered, and the response follows. A read is accepted with
 ``s_axi_arready`` and answered on the read channel. When a write and a read are
 offered in the same cycle, the write is served first, so a read of the same
-address returns the written value. Addresses are byte addresses. Bits 1:0 are
+address returns the written value. A write counts as offered from the cycle
+in which either its address or its data is offered, so a read waits while
+half of a write has been offered. Addresses are byte addresses. Bits 1:0 are
 ignored.
 
 .. table:: Responses

@@ -80,11 +80,35 @@ around the loop as well.
                               by a lane-0 write, and an SFU word dropped by an overlap
    specials    40     1       Clip transform with w read from the input, every source select
                               on every operand, a negated chain, four bytes through unorm8
+   arith       45     4       Three multiply-adds with register and input sources, one with
+                              source A from the constant bank, rsqrt, log2 and exp2 copied into
+                              the record, and a second write of record word 0 by the last lane
+                              alone
    ==========  =====  ======  ================================================================
 
 Every program passes the static check, apart from the findings that it is
 written to cause: the forwarding program reads at distance 5 on purpose, and
 the conflict program has two write conflicts and one SFU overlap.
+
+The lighting, specials and arith programs have their don't-care fields filled
+with random bits from a fixed seed, so that decoding which ignores an enable
+shows up in the records. These are the fields that a word's other fields
+leave unused:
+
+* ``dst`` when ``wr`` is clear, and the register number of a source that
+  selects the input, a constant or the special value,
+* ``in_beat`` and ``in_elem`` when no source and no emit reads the input, and
+  ``k_row``, ``k_elem`` and ``k_indexed`` when no source reads the constant,
+* ``out_word`` and ``out_pack`` when ``out_en`` is clear, bit 2 of
+  ``out_word`` with ``out_pack``, and ``emit_word`` when ``emit_en`` is clear,
+* the mask bits at and above ``LANES``,
+* sources B and C, ``negate``, ``out_en``, ``out_word`` and ``out_pack`` of an
+  SFU word,
+* every field but the mask of a word with no active lane.
+
+The generator also runs these cases with the plain words and fails when an
+output record or a sticky bit differs. The static check lists ``out_en`` on
+the SFU words of these programs, which they expect.
 
 Cases
 ~~~~~
@@ -94,20 +118,22 @@ fixed seed, runs the model, and writes the case files to ``tests/cases/``.
 
 .. table:: Cases at LANES 2
 
-   ==========  ==========  ======  ================  ======  =======  ====================================================
-   Case        Program     Stride  Draws (vertices)  Output  Sticky   Covers
-   ==========  ==========  ======  ================  ======  =======  ====================================================
-   workload    throughput  1       576               576     0x10000  Throughput figure, power activity
-   strides2    throughput  2       513, 64, 5        582     0x10000  Tails, a batch that is full on the ``vtx_last`` beat
-   strides3    throughput  3       515, 1, 37        553     0x10000  A draw with fewer vertices than lanes
-   strides4    throughput  4       517, 37, 3        557     0x10000  Loop body across word 1023
-   lighting    lighting    2       75, 9             84      0x10000  SFU slots and latency, waits
-   skinning    skinning    3       45, 3             48      0x10000  Index registers, row wrap at 256
-   forwarding  forwarding  1       23, 6             29      0x10000  Lane-masked forwarding
-   conflict    conflict    1       5, 2              7       0x10300  WRITE_CONFLICT and SFU_OVERLAP
-   commits     lighting    2       7, 150, 5, 9      171     0x10000  Commit order and partial commits
-   specials    specials    1       21, 16, 11        48      0x10000  Special values
-   ==========  ==========  ======  ================  ======  =======  ====================================================
+   ==========  ==========  ======  =====================  ======  =======  ====================================================
+   Case        Program     Stride  Draws (vertices)       Output  Sticky   Covers
+   ==========  ==========  ======  =====================  ======  =======  ====================================================
+   workload    throughput  1       576                    576     0x10000  Throughput figure, power activity
+   strides2    throughput  2       513, 64, 5             582     0x10000  Tails, a batch that is full on the ``vtx_last`` beat
+   strides3    throughput  3       515, 1, 37             553     0x10000  A draw with fewer vertices than lanes
+   strides4    throughput  4       517, 37, 3             557     0x10000  Loop body across word 1023
+   lighting    lighting    2       75, 9                  84      0x10000  SFU slots and latency, waits
+   skinning    skinning    3       45, 3                  48      0x10000  Index registers, row wrap at 256
+   forwarding  forwarding  1       23, 6                  29      0x10000  Lane-masked forwarding
+   conflict    conflict    1       5, 2                   7       0x10300  WRITE_CONFLICT and SFU_OVERLAP
+   commits     lighting    2       7, 150, 5, 9           171     0x10000  Commit order and partial commits
+   specials    specials    1       21, 16, 11             48      0x10000  Special values
+   arith       arith       4       64, 37, 96, 1, 57, 45  300     0x10000  Rounding, sticky bits and limits of the multiply-add,
+                                                                           SFU operands, loop body across word 1023
+   ==========  ==========  ======  =====================  ======  =======  ====================================================
 
 In ``commits``, full commits come before the first two draws. The third draw
 has no commit of its own, and a commit of the clip matrix alone is offered
@@ -116,6 +142,28 @@ draw is still in the lanes. The fourth draw therefore reads the new matrix
 and the light rows of the first commit. In ``specials``, each draw has its
 own commit, with a matrix that produces overflow, invalid products,
 cancellation or a NaN.
+
+In ``arith``, every lane gets its own operand lists, and each draw commits its
+own constants. The multiply-add operands are these:
+
+* random mantissas, with the addend 20 to 60 binades from the product or
+  close to it,
+* an addend that cancels the rounded product and leaves its rounding error,
+  which shows every bit of the product,
+* a product at a distance X from a rounding tie and an addend of X plus one
+  bit just below the product's least significant bit, for every mantissa bit
+  of the addend and for addition and subtraction, so that this one bit decides
+  the tie, and an addend that makes the sum exactly a tie,
+* products just below a power of two, whose rounding carries into the next
+  binade, also at 2^128 and 2^-126,
+* products around the overflow and flush limits, exact ties, exact
+  cancellation, and special values.
+
+The SFU operands are powers of two and their neighbours, 24 values on each
+side of 1.0, integers and their neighbours for exp2, magnitudes from 2^-30 to
+the largest, and the special operands. The last lane's second write of word 0
+subtracts word 0 from -0.0 or from a value a few units away, so that word 0
+stays fully visible in that lane too.
 
 Each case ``NAME`` is a set of ``$readmemh`` files, which begin with two
 comment lines that name the generator and the case.
@@ -256,7 +304,7 @@ finished after 100,000 cycles.
    ``+test=lighting``        R3, R9        ``lighting`` with gaps, then with waits before batches close. The
                                            conflict and overlap bits must stay clear
    ``+test=skinning``        R5            ``skinning`` with gaps
-   ``+test=forwarding``      R1            ``forwarding`` and ``specials`` with gaps
+   ``+test=forwarding``      R1            ``forwarding``, ``specials`` and ``arith`` with gaps
    ``+test=commits``         R2, R3, R6    ``commits`` with gaps, with a slow vertex source, and with waits before
                                            batches close
    ``+test=conflict``                      ``conflict`` with gaps, then ``irq`` against STATUS and IRQ_ENABLE while
@@ -270,7 +318,11 @@ finished after 100,000 cycles.
                                            reset values after it, microcode writes at 12 phases around the assertion
                                            and ``LOOP_START`` writes at 7 phases around the release (the response
                                            must agree with the outcome), a vertex beat, a state beat and an AXI4-Lite
-                                           read in the first cycle after the release, then a full ``lighting`` replay
+                                           read in the first cycle after the release. A core reset while the SFU
+                                           is busy and drops overlapping words, with a draw of SFU words started at
+                                           once after it (sticky bits clear, exact results). A core reset while a
+                                           commit waits for its draw (``st_ready`` rises, bank 0 is active with the
+                                           rows written before the reset). Then a full ``lighting`` replay
    ``+test=axi_reset``       R7            Three ``axi_rst_n`` pulses while ``skinning`` runs and background accesses
                                            are in flight. ``ID`` is read from the first bus cycle after each release,
                                            and an IRQ_ENABLE write cut by the reset must be whole or absent
@@ -279,13 +331,19 @@ finished after 100,000 cycles.
                                            address before data and data before address, DECERR, microcode readback
                                            across the bank boundaries, STRIDE and loop refusals, microcode access
                                            while running, a loop body across word 1023, clearing RUN while batches
-                                           wait for the output port, W1C and ``irq``, and a write and a read offered
-                                           together
+                                           wait for the output port, W1C and ``irq``, a write and a read offered
+                                           together, a read offered with the address or the data of a write whose
+                                           other half comes later, or while its response waits (the read returns the
+                                           written value), and ``STRIDE`` written with partial strobes
    ========================  ============  ============================================================================
 
 During a core reset, the specification does not say whether ``ID`` and
 ``CONFIG`` are registers of the AXI domain. The testbench accepts either OKAY
 with the register's value or SLVERR with 0 for these two.
+
+The interface does not say whether a write counts as offered when only its
+address or only its data has been offered. The testbench expects such a write
+to be served ahead of a read offered with it or after it, as a whole write is.
 
 Running
 ~~~~~~~
@@ -294,9 +352,10 @@ You run the testbench through sign-off, from the project's root::
 
    signoff run signoff/medellin_ge.toml --only design,bench
 
-The build takes about six minutes, and the eleven runs together take under
-one second of processor time. The log of each run is in
-``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file that repeats it.
+The build takes about eight minutes, and the eleven runs together take about
+one second of processor time for about 100,000 simulated cycles. The log of
+each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
+that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
 the reason until the design passes it.
 
@@ -304,15 +363,29 @@ The workload prints ``FIGURE lane_cycles_per_vertex``. It is the number of
 cycles between the edge that takes the draw's first record and the edge that
 takes its last record, divided by the vertices per lane (576 / ``LANES``).
 
+The mutant check runs with ``--only mutants``. Three kinds of mutant change
+nothing that the ports can show, so no run catches them:
+
+* A lane's pipeline clock gate forced open. Every lane register that an active
+  word uses is loaded while the lane holds that word, and the index register
+  has its own load enable, so the extra clock edges only load values of
+  inactive words, which no write, record or SFU operand takes.
+* A write enable of a register-file copy held high. The write mask is zero
+  whenever neither W nor the SFU writes, because the SFU's write lane is zero
+  while its write valid is low.
+* The SFU clock gate left closed during a core reset. The gate is closed only
+  while the SFU is idle, and then its control flip-flops already hold their
+  reset values. The open gate matters only for a power-up state with the SFU
+  idle but its control flip-flops set, which no port can produce.
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 * A write of 1 to a sticky bit on the edge at which the bit is set, since that
   edge can't be placed from the ports.
 * The wrap of ``VERTEX_COUNT`` at 2^32.
-* ``STRIDE`` written with partial strobes, because the specification does not
-  say whether the range check applies to the written data or to the merged
-  value.
+* Clock gate enables that only stop idle logic, as listed above for the
+  mutants.
 * A ``vtx_last`` beat inside a vertex, whose other beats read unspecified data.
 * Lane counts other than the default. The testbench reads ``CONFIG.LANES`` and
   refuses a case made for another count.

@@ -1,13 +1,14 @@
 # Medellin-GE test microcode
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from assembler import (  # noqa: E402
-    ALL_LANES, IN, K, ONE, ZERO, SFU_EXP2, SFU_LOG2, SFU_RSQRT, EMIT_INDEX, REC_COLOR,
-    decode, fma, nop, r, sfu)
+    ALL_LANES, FIELDS, IN, K, ONE, ZERO, SFU_EXP2, SFU_LOG2, SFU_RSQRT, EMIT_INDEX, REC_COLOR,
+    decode, encode, fma, nop, r, sfu)
 
 FMA_DISTANCE = 6
 SFU_DISTANCE = 10
@@ -26,6 +27,7 @@ class Program:
         self.stride = stride
         self.lanes = lanes
         self.expected = sorted(expected)
+        self.plain_words = None
         if not 1 <= len(self.words) <= 1024:
             raise ProgramError("%s: body of %d words" % (name, len(self.words)))
 
@@ -42,6 +44,70 @@ class Program:
             raise ProgramError("%s: static check found %s, expected %s" %
                                (self.name, found, self.expected))
         return found
+
+
+# Don't-care fields
+
+def randomize_unused(program, seed):
+    """Fill the fields that a word's other fields leave unused with random bits.
+
+    The specification fixes what such a word does, so the outputs must not
+    change, and the case generator checks that they don't. A word with no
+    active lane does nothing, so all of it except the lane mask is random.
+    Lint findings that the random fields cause (out_en on an SFU word) are
+    added to the program's expected findings.
+    """
+    rng = random.Random(seed)
+    lane_bits = (1 << program.lanes) - 1
+
+    def bits(name):
+        return rng.getrandbits(FIELDS[name][1])
+
+    words = []
+    for word in program.words:
+        f = decode(word)
+        if not f["mask"] & lane_bits:
+            g = {name: bits(name) for name in FIELDS}
+            g["mask"] &= ~lane_bits
+            words.append(encode(g))
+            continue
+        is_sfu = f["sfu"] != 0
+        sources = [("sa", "ra")] + ([] if is_sfu else [("sb", "rb"), ("sc", "rc")])
+        used = [f[select] for select, _ in sources]
+        for select, register in sources:
+            if f[select] != 0:
+                f[register] = bits(register)
+        if is_sfu:
+            for name in ("sb", "rb", "sc", "rc", "negate", "out_en", "out_word", "out_pack"):
+                f[name] = bits(name)
+        elif not f["out_en"]:
+            f["out_word"] = bits("out_word")
+            f["out_pack"] = bits("out_pack")
+        elif f["out_pack"]:
+            f["out_word"] = (f["out_word"] & 3) | (rng.getrandbits(1) << 2)
+        if 1 not in used and not f["emit_en"]:
+            f["in_beat"] = bits("in_beat")
+            f["in_elem"] = bits("in_elem")
+        if 2 not in used:
+            f["k_row"] = bits("k_row")
+            f["k_elem"] = bits("k_elem")
+            f["k_indexed"] = bits("k_indexed")
+        if not f["wr"]:
+            f["dst"] = bits("dst")
+        if not f["emit_en"]:
+            f["emit_word"] = bits("emit_word")
+        f["mask"] = (f["mask"] & lane_bits) | (bits("mask") & ~lane_bits)
+        words.append(encode(f))
+
+    extra = []
+    for q, word in enumerate(words):
+        f = decode(word)
+        if f["sfu"] and f["out_en"] and f["mask"] & lane_bits:
+            extra.append(("out_en on SFU word", q))
+    result = Program(program.name, words, program.stride, program.lanes,
+                     sorted(set(program.expected) | set(extra)))
+    result.plain_words = list(program.words)
+    return result
 
 
 # Static check
@@ -384,7 +450,7 @@ def lighting(lanes):
             add(fma(None, K, r(specular), r(color), slot=slot, k=(LIGHT_SPECULAR, channel),
                     pack=channel))
         add(fma(None, K, ONE, ZERO, slot=slot, k=(LIGHT_DIFFUSE, 3), pack=3, retire=True))
-    return Program("lighting", schedule.place(), 2, lanes)
+    return randomize_unused(Program("lighting", schedule.place(), 2, lanes), 2102)
 
 
 # Constant rows of the skinning program
@@ -611,7 +677,90 @@ def specials(lanes):
         add(fma(None, IN, ONE, K, slot=slot, inp=(0, 6), k=(4, 1), pack=2))
         add(fma(None, IN, K, ZERO, slot=slot, inp=(0, 7), k=(4, 2), negate=True, pack=3,
                 retire=True))
-    return Program("specials", schedule.place(), 1, lanes)
+    return randomize_unused(Program("specials", schedule.place(), 1, lanes), 2103)
+
+
+# Input elements of the arithmetic program, numbered 8 * beat + element
+ARITH_GENERAL = (
+    # (A, B, C, negate): where each source comes from, and its element
+    (("reg", 0), ("reg", 9), ("in", 18), False),
+    (("in", 27), ("reg", 4), ("reg", 13), True),
+    (("reg", 22), ("in", 31), ("reg", 1), False),
+)
+ARITH_CONSTANT = (("in", 10), ("reg", 19), True)
+ARITH_RSQRT = 28
+ARITH_LOG2 = 5
+ARITH_EXP2 = 14
+ARITH_MASKED = 23
+ARITH_ROW = 0
+ARITH_NEGATIVE_ZERO = 0
+
+
+def _element(number):
+    return divmod(number, 8)
+
+
+def arithmetic(lanes):
+    """Multiply-adds and SFU functions on operands that each vertex carries.
+
+    Stride 4, 32 input elements a vertex. Per slot, three multiply-adds take
+    their operands from registers and input elements (record words 0 to 2),
+    one takes source A from constant row 0, element 1 + slot (word 3), and
+    rsqrt, log2 and exp2 results are copied into words 4, 6 and 7. Copies
+    add -0.0 from row 0 element 0, which keeps every value and sign. With
+    more than one lane, the last lane alone overwrites word 0 with
+    -(word 0) + element 23, while the other lanes keep word 0.
+    """
+    schedule = Schedule(lanes)
+    add = schedule.add
+    negative_zero = (ARITH_ROW, ARITH_NEGATIVE_ZERO)
+    for slot in (0, 1):
+        reg = _Registers(1 + 31 * slot, 31 + 31 * slot)
+
+        def load(number):
+            register = reg()
+            add(fma(register, IN, ONE, K, slot=slot, inp=_element(number), k=negative_zero))
+            return r(register)
+
+        def source(kind, number):
+            return load(number) if kind == "reg" else IN
+
+        # Multiply-adds with register and input sources
+        first = None
+        for word, (a, b, c, negate) in enumerate(ARITH_GENERAL):
+            operands = [source(*a), source(*b), source(*c)]
+            element = [number for kind, number in (a, b, c) if kind == "in"][0]
+            target = reg() if word == 0 else None
+            add(fma(target, *operands, slot=slot, inp=_element(element), negate=negate,
+                    out=word))
+            if word == 0:
+                first = target
+
+        # Source A from the constant bank
+        (_, b_number), (_, c_number), negate = ARITH_CONSTANT
+        add(fma(None, K, IN, load(c_number), slot=slot, inp=_element(b_number),
+                k=(ARITH_ROW, 1 + slot), negate=negate, out=3))
+
+        # Special functions, copied into the record
+        results = []
+        for operation, number, from_input in ((SFU_RSQRT, ARITH_RSQRT, True),
+                                              (SFU_LOG2, ARITH_LOG2, False),
+                                              (SFU_EXP2, ARITH_EXP2, True)):
+            target = reg()
+            if from_input:
+                add(sfu(operation, target, IN, slot=slot, inp=_element(number)))
+            else:
+                add(sfu(operation, target, load(number), slot=slot))
+            results.append(target)
+        for word, register in zip((4, 6, 7), results):
+            add(fma(None, r(register), ONE, K, slot=slot, k=negative_zero, out=word))
+
+        # A write that only the last lane makes
+        if lanes > 1:
+            add(fma(None, r(first), ONE, IN, slot=slot, inp=_element(ARITH_MASKED), negate=True,
+                    mask=1 << (lanes - 1), out=0))
+        add(nop(slot=slot, mask=ALL_LANES, retire=True))
+    return randomize_unused(Program("arith", schedule.place(), 4, lanes), 2101)
 
 
 BUILDERS = {
@@ -621,4 +770,5 @@ BUILDERS = {
     "forwarding": forwarding,
     "conflict": conflict,
     "specials": specials,
+    "arith": arithmetic,
 }

@@ -340,3 +340,70 @@
       fail($sformatf("%s: microcode word %0d reads %016h, expected %016h", what, index, {upper, lower}, microcode_known[index]));
     end
   endtask
+
+  // Offer a write and a read of one address, each channel from its own bus cycle, with bready from response_delay on
+  task automatic axi_write_with_read(input logic [13:0] address, input logic [31:0] write_data, input int address_delay,
+                                     input int data_delay, input int read_delay, input int response_delay,
+                                     output int write_response, output int read_response, output logic [31:0] read_data);
+    int waited;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit write_done;
+    bit read_done;
+    axi_acquire();
+    bus_drive_point();
+    waited = 0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_taken = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_response = NO_RESPONSE;
+    read_response = NO_RESPONSE;
+    read_data = '0;
+    s_axi_awaddr = address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hf;
+    s_axi_araddr = address;
+    while (!(write_done && read_done)) begin
+      s_axi_awvalid = !address_taken && waited >= address_delay;
+      s_axi_wvalid = !data_taken && waited >= data_delay;
+      s_axi_arvalid = !read_taken && waited >= read_delay;
+      s_axi_bready = !write_done && waited >= response_delay;
+      s_axi_rready = !read_done;
+      @(posedge bus_clk);
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_response = s_axi_bresp;
+        write_done = 1'b1;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_response = s_axi_rresp;
+        read_data = s_axi_rdata;
+        read_done = 1'b1;
+      end
+      if (s_axi_awready != s_axi_wready) begin
+        fail($sformatf("write 0x%04h: s_axi_awready and s_axi_wready differ", address));
+      end
+      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) begin
+        fail($sformatf("write 0x%04h: the write was taken before both address and data were offered", address));
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_taken = 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_taken = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_taken = 1'b1;
+      end
+      waited++;
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("0x%04h: no answer to a write and a read offered at bus cycles %0d, %0d and %0d", address,
+                       address_delay, data_delay, read_delay));
+        break;
+      end
+      #(skew_ns);
+    end
+    axi_release();
+  endtask

@@ -4,6 +4,8 @@
   localparam int SCALE_START = 1016;
   localparam int SCALE_WRAPPED_START = 1020;
   localparam int SCRATCH_WORD = 880;
+  localparam int POWER_START = 0;
+  localparam int OVERLAP_START = 920;
 
   // FP32 value of a small integer
   function automatic logic [31:0] float_of(input int value);
@@ -46,6 +48,74 @@
     write_register(ADDR_LOOP_START, 32'(start));
     write_register(ADDR_LOOP_END, 32'((start + 7) % MICROCODE_WORDS));
   endtask
+
+  // SFU word computing exp2 of input element 0 into register
+  function automatic logic [63:0] exp2_word(input bit slot, input logic [5:0] register);
+    logic [63:0] word;
+    word = '0;
+    word[5:0] = register;
+    word[6] = 1'b1;
+    word[14:13] = 2'd1;
+    word[31] = slot;
+    word[50:48] = 3'b111;
+    word[52:51] = 2'd3;
+    return word;
+  endfunction
+
+  // Word copying register to record word 0 and input element 0 to word 6, then retiring the slot
+  function automatic logic [63:0] power_record_word(input bit slot, input logic [5:0] register);
+    logic [63:0] word;
+    word = '0;
+    word[12:7] = register;
+    word[22:21] = 2'd3;
+    word[30:29] = 2'd3;
+    word[31] = slot;
+    word[50:48] = 3'b111;
+    word[53] = 1'b1;
+    word[58] = 1'b1;
+    word[61:59] = 3'd6;
+    word[62] = 1'b1;
+    return word;
+  endfunction
+
+  // Power program, 16 words: exp2 of element 0 into record word 0, element 0 into word 6
+  function automatic logic [63:0] power_program_word(input int offset);
+    case (offset)
+      0: return exp2_word(1'b0, 6'd5);
+      3: return exp2_word(1'b1, 6'd6);
+      13: return power_record_word(1'b0, 6'd5);
+      15: return power_record_word(1'b1, 6'd6);
+      default: return 64'h0;
+    endcase
+  endfunction
+
+  // Overlap program, 8 words: SFU words one word apart, so that every second one is dropped with two lanes
+  function automatic logic [63:0] overlap_program_word(input int offset);
+    logic [63:0] word;
+    word = '0;
+    if (offset < 4) begin
+      word = exp2_word(offset[0], 6'(1 + offset));
+    end else if (offset >= 6) begin
+      word[14:13] = 2'd3;
+      word[22:21] = 2'd3;
+      word[30:29] = 2'd3;
+      word[31] = offset[0];
+      word[50:48] = 3'b111;
+      word[62] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // Record of the power program for input x
+  function automatic logic [256:0] power_record(input int x, input bit last);
+    logic [256:0] record;
+    record = '0;
+    record[31:0] = {1'b0, 8'(127 + x), 23'd0};
+    record[5 * 32 +: 32] = 32'd2;
+    record[6 * 32 +: 32] = float_of(x);
+    record[256] = last;
+    return record;
+  endfunction
 
   // Input values of the scale program, with alternating signs
   int scale_count = 0;
@@ -270,6 +340,7 @@
   task automatic test_forwarding;
     replay_case("forwarding", RANDOM);
     replay_case("specials", RANDOM);
+    replay_case("arith", RANDOM);
   endtask
 
   task automatic test_commits;
@@ -670,6 +741,139 @@
     progress($sformatf("draw after the core reset: %0d records, %0d differ", output_index, output_mismatches));
   endtask
 
+  // A core reset while the SFU is busy and drops overlapping words, then SFU words right after it
+  task automatic reset_in_sfu_traffic;
+    int x;
+    int count;
+    logic [255:0] beat;
+    longint taken;
+    start_output_check("SFU words after the core reset");
+    for (int offset = 0; offset < 16; offset++) begin
+      microcode_ensure(POWER_START + offset, power_program_word(offset));
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      microcode_ensure(OVERLAP_START + offset, overlap_program_word(offset));
+    end
+    write_register(ADDR_LOOP_START, 32'(OVERLAP_START));
+    write_register(ADDR_LOOP_END, 32'(OVERLAP_START + 7));
+    write_register(ADDR_STATUS, STICKY_BITS);
+    write_register(ADDR_CTRL, 32'h1);
+
+    // Fill a batch, with the output port held so that no record leaves
+    output_traffic = HELD;
+    drive_point();
+    for (int vertex = 0; vertex < lanes * 64; vertex++) begin
+      send_vertex({8{$urandom}}, 1'b0, taken);
+    end
+    if (lanes > 1) begin
+      wait_status(STATUS_SFU_OVERLAP, STATUS_SFU_OVERLAP, 20, "overlapping SFU words before the core reset");
+    end
+    idle($urandom_range(30, 0));
+    assert_core_reset();
+    output_traffic = STEADY;
+
+    // Offer the first beat of a power draw while the reset is held
+    count = 6;
+    x = $urandom_range(40, 0) - 20;
+    beat = {8{$urandom}};
+    beat[31:0] = float_of(x);
+    expected_queue.push_back(power_record(x, 1'b0));
+    idle(2);
+    vtx_valid = 1'b1;
+    vtx_data = beat;
+    vtx_last = 1'b0;
+    idle($urandom_range(10, 2));
+    release_core_reset();
+    core_reset_hit = 1'b0;
+    fork
+
+      // Start the power program as soon as the core answers
+      begin
+        wait_core_out_of_reset();
+        read_expect(ADDR_STATUS, 32'h0, STICKY_BITS | STATUS_RUNNING, OKAY, "STATUS right after the core reset");
+        write_register(ADDR_LOOP_END, 32'(POWER_START + 15));
+        write_register(ADDR_CTRL, 32'h1);
+      end
+
+      // Send the draw from the first cycle after the reset
+      begin
+        for (int step = 0; step < PORT_WAIT_LIMIT && vtx_valid; step++) begin
+          @(posedge clk);
+          if (vtx_valid && vtx_ready) begin
+            #(skew_ns);
+            vtx_valid = 1'b0;
+          end else begin
+            #(skew_ns);
+          end
+        end
+        for (int vertex = 1; vertex < count; vertex++) begin
+          x = $urandom_range(40, 0) - 20;
+          beat = {8{$urandom}};
+          beat[31:0] = float_of(x);
+          expected_queue.push_back(power_record(x, vertex == count - 1));
+          send_vertex(beat, vertex == count - 1, taken);
+        end
+      end
+    join
+    wait_for_records(20000, "SFU words after the core reset");
+    read_expect(ADDR_STATUS, STATUS_DRAW_DONE, STICKY_BITS, OKAY, "STATUS sticky bits after the power draw");
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_RUNNING, 32'h0, 200, "stop after the power draw");
+    progress($sformatf("SFU words after the core reset: %0d records, %0d differ", output_index, output_mismatches));
+  endtask
+
+  // A core reset while a commit waits for its draw: bank 0 active, contents kept, nothing pending
+  task automatic reset_with_pending_commit;
+    int x;
+    int waited;
+    longint taken;
+    longint first_taken;
+    start_output_check("constant banks after the core reset");
+    load_scale_program(SCALE_START);
+    drive_point();
+
+    // Leave row 0 of bank 0 at 5 and make bank 1 active, then write 11 into bank 0 behind a draw
+    commit_constant(3);
+    commit_constant(5);
+    commit_constant(7);
+    x = next_scale_value();
+    send_vertex(scale_beat(x), 1'b0, taken);
+    send_state(8'd0, constant_row(11), 1'b1, taken);
+    idle(4);
+    if (st_ready) begin
+      fail("st_ready is high while a commit waits for its draw");
+    end
+    assert_core_reset();
+    idle($urandom_range(10, 2));
+    release_core_reset();
+    core_reset_hit = 1'b0;
+
+    // Nothing is pending after the reset, so the port takes state again
+    waited = 0;
+    while (!st_ready && waited < 100) begin
+      drive_point();
+      waited++;
+    end
+    if (!st_ready) begin
+      fail("st_ready stays low after a core reset that cleared a waiting commit");
+    end
+
+    // Bank 0 is active and holds the rows written before the reset
+    wait_core_out_of_reset();
+    write_register(ADDR_LOOP_START, 32'(SCALE_START));
+    write_register(ADDR_LOOP_END, 32'(SCALE_START + 7));
+    write_register(ADDR_CTRL, 32'h1);
+    drive_point();
+    scale_draw(4, 11, 2, first_taken);
+    wait_for_records(20000, "constant banks after the core reset");
+    commit_constant(13);
+    scale_draw(3, 13, 2, first_taken);
+    wait_for_records(20000, "constant banks after the core reset");
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_RUNNING, 32'h0, 200, "stop after the constant checks");
+    progress($sformatf("constant banks after the core reset: %0d records, %0d differ", output_index, output_mismatches));
+  endtask
+
   task automatic test_core_reset;
     bit returned;
     returned = 1'b0;
@@ -690,6 +894,10 @@
     end
     reset_write_phases();
     reset_first_cycle_access();
+    progress("core reset with SFU words in flight");
+    reset_in_sfu_traffic();
+    progress("core reset with a commit waiting for its draw");
+    reset_with_pending_commit();
     replay_case("lighting", RANDOM);
   endtask
 
@@ -918,6 +1126,23 @@
       read_expect(ADDR_STRIDE, 32'(stride), 32'hffff_ffff, OKAY, "STRIDE");
     end
 
+    // The range check takes bits 2:0 after the strobes are applied
+    write_register(ADDR_STRIDE, 32'h2);
+    write_expect(ADDR_STRIDE, 32'h0000_0003, 4'b1110, OKAY, "STRIDE 3 without the strobe of byte 0");
+    read_expect(ADDR_STRIDE, 32'h2, 32'hffff_ffff, OKAY, "STRIDE after a write without the strobe of byte 0");
+    write_expect(ADDR_STRIDE, 32'hffff_ff00, 4'b1110, OKAY, "STRIDE 0 without the strobe of byte 0");
+    read_expect(ADDR_STRIDE, 32'h2, 32'hffff_ffff, OKAY, "STRIDE after a zero byte 0 without its strobe");
+    write_expect(ADDR_STRIDE, 32'h0000_0004, 4'b0000, OKAY, "STRIDE without strobes");
+    read_expect(ADDR_STRIDE, 32'h2, 32'hffff_ffff, OKAY, "STRIDE after a write without strobes");
+    write_expect(ADDR_STRIDE, 32'hffff_fffb, 4'hf, OKAY, "STRIDE 3 with bits 31:3 set");
+    read_expect(ADDR_STRIDE, 32'h3, 32'hffff_ffff, OKAY, "STRIDE written with bits 31:3 set");
+    write_expect(ADDR_STRIDE, 32'h0000_0104, 4'b0001, OKAY, "STRIDE 4 in byte 0 alone");
+    read_expect(ADDR_STRIDE, 32'h4, 32'hffff_ffff, OKAY, "STRIDE written in byte 0 alone");
+    write_expect(ADDR_STRIDE, 32'h0000_0205, 4'b0011, SLVERR, "STRIDE 5 in bytes 0 and 1");
+    write_expect(ADDR_STRIDE, 32'hffff_fff8, 4'b0001, SLVERR, "STRIDE 0 in byte 0");
+    read_expect(ADDR_STRIDE, 32'h4, 32'hffff_ffff, OKAY, "STRIDE after refused strobed writes");
+    write_register(ADDR_STRIDE, 32'h1);
+
     // A beat in the input buffer refuses STRIDE
     start_output_check("draw through refused accesses");
     load_scale_program(SCALE_WRAPPED_START);
@@ -1040,6 +1265,40 @@
     microcode_check(SCRATCH_WORD + 3, "microcode written and read together");
   endtask
 
+  // A read offered while a write is not yet complete, which the slave must serve after the write
+  task automatic write_read_orders;
+    int write_response;
+    int read_response;
+    logic [31:0] data;
+    logic [31:0] value;
+    int delays[5][4];
+    string shapes[5];
+    delays = '{'{0, 3, 0, 0}, '{3, 0, 0, 0}, '{0, 4, 1, 0}, '{5, 2, 2, 0}, '{0, 0, 0, 6}};
+    shapes = '{"address with the read, data 3 bus cycles later", "data with the read, address 3 bus cycles later",
+               "address, the read a cycle later, data 4 cycles after the address",
+               "data, the read with it, address 3 cycles later", "address, data and read together, bready 6 cycles late"};
+    foreach (delays[index]) begin
+      value = 32'($urandom_range(1023, 1));
+      axi_write_with_read(ADDR_LOOP_END, value, delays[index][0], delays[index][1], delays[index][2], delays[index][3],
+                          write_response, read_response, data);
+      if (write_response != OKAY || read_response != OKAY || data != value) begin
+        fail($sformatf("LOOP_END, %s: write %s, read %s with %08h, expected %08h", shapes[index],
+                       response_name(write_response), response_name(read_response), data, value));
+      end
+    end
+
+    // The same on the upper half of a microword
+    write_expect(microcode_address(SCRATCH_WORD + 4, 1'b0), 32'h1357_9bdf, 4'hf, OKAY, "microcode lower half");
+    axi_write_with_read(microcode_address(SCRATCH_WORD + 4, 1'b1), 32'h2468_ace0, 0, 3, 0, 0, write_response, read_response, data);
+    if (write_response != OKAY || read_response != OKAY || data != 32'h2468_ace0) begin
+      fail($sformatf("microcode upper half, address with the read and data later: write %s, read %s with %08h",
+                     response_name(write_response), response_name(read_response), data));
+    end
+    microcode_known[SCRATCH_WORD + 4] = 64'h2468_ace0_1357_9bdf;
+    microcode_known_valid[SCRATCH_WORD + 4] = 1'b1;
+    microcode_check(SCRATCH_WORD + 4, "microcode written with a read waiting");
+  endtask
+
   task automatic test_axi;
     logic [31:0] count;
     axi_response_delay_limit = 3;
@@ -1056,6 +1315,8 @@
     sticky_and_irq();
     progress("write and read together");
     write_and_read_together();
+    progress("a read waiting for a write");
+    write_read_orders();
     read_register(ADDR_VERTEX_COUNT, count);
     if (count != 32'(records_since_reset)) begin
       fail($sformatf("VERTEX_COUNT reads %0d, %0d records were taken", count, records_since_reset));

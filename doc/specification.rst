@@ -446,3 +446,109 @@ source. Every memory has all its pins on one edge on M4. Their Liberty views
 are typical only, so timing applies a 10% derate to them. The models of
 ``fakeram7_64x256`` and ``fakeregfile_64x64`` are the project's own (in
 ``macros/``), because the kit ships none with the right ports.
+
+
+Floorplan
+---------
+
+The outline is an L, the bounding square less its northeast quarter, where
+primitive setup sits. The flow sizes it from the synthesized netlist at 53%
+starting utilization, counting cells and macros over the L and never over
+the bounding square. The first synthesis at ``LANES = 2`` (run record
+``runs/synth-lanes2.rst``) gave 4,675 um2 of cells and 18,769 um2 of macros.
+
+.. math::
+
+   A_L = \frac{A_{cells} + A_{macros}}{0.53}, \qquad
+   s = \sqrt{\tfrac{4}{3} A_L}
+
+With the scan flip-flops that the flow swaps in before placement, the side
+``s`` comes to 245.16 um (rounded up to the row pitch), an L of 45,077 um2
+(run record ``runs/place-second.rst``). The core is the L set in by 2.16 um,
+so that the rails at the die's edge and along the notch reach the grid.
+
+.. table:: Regions
+
+   ===================  ==================================================================  ============
+   Region               Contents                                                            Macro area
+   ===================  ==================================================================  ============
+   Northwest quarter    Constant banks flush with the north edge, microcode banks beside
+                        them, sequencer, decode, state port near its pins, AXI registers   5,618 um2
+   Southwest quarter    Vertex port at its pins, four input buffers in two facing columns,
+                        register-file copies on their east side                            6,926 um2
+   Southeast quarter    Both lanes, the SFU, clip and pack, four output buffers in two
+                        facing columns below the notch edge, output port                   6,224 um2
+   ===================  ==================================================================  ============
+
+Data flows west to east through the south leg. The 256-bit buses end at the
+buffers near their own pins, so only 32-bit operands and 256-bit records
+cross between the buffer columns and the lanes, and the microcode and
+constant macros stay out of the buses' channels. Every macro has its pins on
+one edge on M4 and faces them to the logic that uses them. West-edge pins are
+on M4 and M6, south and notch pins on M5 and M7 (design review R13). Signals
+use M1 to M7, and M8 and M9 carry the power mesh.
+
+
+Timing budget
+-------------
+
+The budgets below are at the slow corner (SS, 0.63 V, 100 C) for the
+1,250 ps period. Clock-to-output and setup are those of the kit's scan
+flip-flop and are estimates until the tree is built.
+
+.. table:: Budget per path class
+
+   ==================================  =================================================================  ==========
+   Path class                          Deductions from 1,250 ps                                           Logic and
+                                                                                                          wire (ps)
+   ==================================  =================================================================  ==========
+   Register to register                40 uncertainty, about 60 clock-to-output, 25 setup, 5% derate      about 1,070
+                                       on the rest
+   Macro read to register              Macro clock-to-output of about 220 ps plus its 10% derate           about 830
+   Register to macro input             Macro setup, and the macro clock 60 ps early (R10)                  about 950
+   Vertex input to first register      500 outside, 40 uncertainty, setup                                  about 680
+   State input to first register       560 outside, 40 uncertainty, setup                                  about 620
+   Register to output port             625 outside, 40 uncertainty, clock-to-output                        about 520
+   AXI4-Lite, 2,500 ps                 1,100 outside, 40 uncertainty, setup or clock-to-output             about 1,300
+   ==================================  =================================================================  ==========
+
+The paths to watch are the microcode fetch into decode and its fan-out to
+both lanes, the register file read through the bypass into the operand
+registers, the W register back to the bypass and the register-file write
+pins, and the constant broadcast. The macros' inputs need 50 ps of hold
+(55 ps with the derate). Their clock pins are therefore hung above the
+register tree's leaves, clocked about 60 ps ahead of the registers that
+drive them, so that skew rather than buffers meets that hold.
+
+
+Scan chains
+-----------
+
+The first placement held 5,281 flip-flops. The four of the two reset
+synchronizers stay off the chains, so 5,277 scan flip-flops form eight
+chains of 659 or 660. The 89 flip-flops of the AXI domain sit together in
+one chain, so that they shift as one group behind ``u_axi_clock_gate``.
+
+
+Power grid and drop budget
+--------------------------
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the typical
+corner's 0.7 V where the power is computed. The block is flat and fed from
+the SoC's bumps straight above it, so it takes the whole limit. The macros
+draw 54 mW by the specification's figures (4 mW for each 128- or 256-bit-wide
+macro, 2 mW for each other), 36 mW of it in the eight 64x256 buffers of the
+south leg. The mesh is therefore denser over the buffer columns and the
+register files than over the logic, and each rail's 16 um bump pads, 50 um
+apart, feed the M9 straps under them (design review R12).
+
+
+ECO margins
+-----------
+
+The production stepping raises hold uncertainty to 10 ps and cuts the
+transition limit to 125 ps, with the placement and the clock tree frozen.
+So that the ECO stays within its 4% of instances, the base is repaired with
+margin: hold to 5 ps beyond its 5 ps uncertainty at both corners, and
+transitions to 80% of the 160 ps limit (128 ps). Room is left next to
+flip-flops and macro inputs for the ECO's hold buffers.

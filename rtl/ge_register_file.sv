@@ -39,7 +39,6 @@ module ge_register_file #(
   logic [5:0]       write_address;
   logic [WIDTH-1:0] write_data;
   logic [LANES-1:0] lanes_next;
-  logic [LANES-1:0] copy_lanes [3];
   logic             copy_enable [3];
   logic [WIDTH-1:0] copy_mask [3];
   logic [WIDTH-1:0] copy_data [3];
@@ -55,20 +54,22 @@ module ge_register_file #(
   assign lanes_next = (|w_write_next) ? w_write_next : sfu_write_lane_next;
 
   for (genvar c = 0; c < 3; c++) begin : gen_lanes
+    logic [LANES-1:0] lanes;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        copy_lanes[c] <= '0;
+        lanes <= '0;
       end else begin
-        copy_lanes[c] <= lanes_next;
+        lanes <= lanes_next;
       end
     end
 
-    assign copy_enable[c] = |copy_lanes[c];
+    assign copy_enable[c] = |lanes;
 
     for (genvar l = 0; l < 2 * MACROS; l++) begin : gen_mask
       if (l < LANES) begin : gen_used
-        assign copy_mask[c][32*l +: 32] = {32{copy_lanes[c][l]}};
+        assign copy_mask[c][32*l +: 32] = {32{lanes[l]}};
       end else begin : gen_unused
         assign copy_mask[c][32*l +: 32] = '0;
       end

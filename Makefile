@@ -3,10 +3,26 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test bench signoff ci
-all: bench
+SIGNOFF := signoff run signoff/medellin_ge.toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: all ci ci-units ci-signoff
+all: ci
 
 -include tb/unit/fma.mk
 -include tb/unit/sfu.mk
 -include tests/tests.mk
+-include tests/checks.mk
 -include flow/flow.mk
+
+# Unit benches and the model's self-test
+ci-units: model-test unit-fma unit-sfu
+
+# Function checks of the sign-off command
+ci-signoff:
+	@echo "ci: signoff --only $(CI_CHECKS)"
+	$(SIGNOFF) --only $(CI_CHECKS) --out build/ci-signoff
+
+# Everything that CI runs: the sign-off checks beside the flow
+ci: ci-units
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow

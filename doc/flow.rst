@@ -1,0 +1,364 @@
+Medellin-GE implementation flow
+===============================
+
+The block is implemented flat, as the level ``medellin_ge``, in ASAP7 for
+800 MHz at the slow corner. The flow is OpenROAD-flow-scripts (ORFS, found at
+``$FLOW_HOME``) driven by ``flow/flow.mk``, with the design's settings in
+``flow/synth.mk`` and ``flow/config.mk`` and one hook script for each stage in
+``flow/``. The hooks place the macros and pins, build the power grid, swap
+and stitch the scan flops and prepare the clock tree. ORFS does the rest with
+its own scripts.
+
+
+Running the flow
+----------------
+
+Run every target from the repository's root. Each stage saves its database
+under ``build/flow/results/asap7/medellin_ge/base/``, its logs under
+``build/flow/logs/`` and its reports under ``build/flow/reports/``.
+
+.. table:: Flow targets
+
+   ====================  ==========================================================================
+   Target                Work
+   ====================  ==========================================================================
+   ``synth``             Yosys synthesis of the RTL that ``design.json`` lists (``1_synth.odb``)
+   ``floorplan``         Outline, macros, pins, taps and power grid (``2_floorplan.odb``)
+   ``global-place``      Scan swap, global placement and scan stitching (``3_3_place_gp.odb``)
+   ``place``             Repair of slew, load and fanout, and detailed placement (``3_place.odb``)
+   ``cts``               Clock tree, macro clock pins, setup and hold repair (``4_cts.odb``)
+   ``route``             Global and detailed routing
+   ``final``             Final database, GDS and reports (``6_final.odb``)
+   ``flow-check``        Constraints, macros and supplies after global placement
+   ``flow-early``        ``signoff run --early`` on the globally placed database
+   ``floorplan-check``   Floorplan and scan targets on the globally placed database
+   ``ci-flow``           The three checks above, with the stages that they need
+   ``flow-bumps``        Supply feed points for sign-off, from the floorplan's grid
+   ``flow-timing``       Placed timing at the slow corner, failing endpoints grouped by unit
+   ``flow-picture``      Picture of the placed design (``3_place.png`` in the reports folder)
+   ====================  ==========================================================================
+
+A stage is run again when the content of one of its inputs changes: the RTL,
+the constraints, the flow settings or its hook scripts. ``flow/flow.mk``
+keeps a hash of each stage's inputs in ``build/flow/stamps/`` and touches the
+file only when the hash changes, so a fresh checkout does not rebuild a
+stage whose inputs are unchanged. A stage also runs again after any earlier
+stage was rerun. To force a full run, remove the stamps folder.
+
+These variables can be set on the command line:
+
+.. table:: Flow variables
+
+   ====================  ========  ===============================================================
+   Variable              Default   Meaning
+   ====================  ========  ===============================================================
+   ``FLOW_THREADS``      8         Threads for each OpenROAD step
+   ``FLOW_LANES``        2         The RTL parameter ``LANES``
+   ``FLOW_VARIANT``      base      Name of the results folder, for a run beside the main one
+   ``OUTLINE_SIDE``      (none)    Side of the bounding square in um, in place of the computed one
+   ====================  ========  ===============================================================
+
+From a clean build folder, ``make ci-flow`` took 16 minutes 41 seconds on
+8 threads: 3 minutes 20 seconds of synthesis, 2 minutes of floorplan, 9
+minutes 40 seconds of timing- and routability-driven global placement, and
+about 1 minute 40 seconds for the three checks.
+
+
+Stages and settings
+-------------------
+
+.. table:: Hooks by stage
+
+   ===========================  =========================  ===========================================
+   ORFS step                    Hook                       Work
+   ===========================  =========================  ===========================================
+   Floorplan, before            ``flow/floorplan.tcl``     Computes the L outline from the synthesized area
+   Macro placement              ``flow/macros.tcl``        Places and fixes the 17 macros, blocks the notch
+   Macro placement, after       ``flow/pins.tcl``          Places the 790 signal pins by group and edge
+   Power grid                   ``flow/pdn.tcl``           Builds the grid from the rails to M9
+   Global placement, before     ``flow/scan_swap.tcl``     Swaps plain flops for scan flops
+   Global placement, after      ``flow/scan_stitch.tcl``   Stitches eight chains by location
+   Repair, before               ``flow/place.tcl``         Frees ``scan_mode`` for slew repair
+   Clock tree, before           ``flow/cts.tcl``           Sets the clock wire model, sets the macro clock pins aside
+   Clock tree, after            ``flow/cts_post.tcl``      Hangs the macro clock pins back, rereads the SDC, repairs
+   Global route and final       ``flow/route.tcl``         Gives M8 and M9 their resistance
+   ===========================  =========================  ===========================================
+
+``flow/setup.tcl`` holds the few procedures that the hooks share. Every hook
+finds its objects by master name or by instance name pattern, so a change of
+hierarchy in the RTL moves nothing by hand.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the RTL with the slang front end at the slow corner
+(``CORNER = WC``). Flops and clock buffers come from the LVT library, and RVT
+cells are allowed as well. The RVT library also holds the board's driver
+``BUFx2_ASAP7_75t_R``, which the constraints name. SLVT cells are left out,
+because the specification allows them on at most 35% of the cells and the
+placed timing does not need them yet.
+
+The adder map is empty, because the kit's full-adder cells are slow at this
+clock, and ABC maps the adders with the rest (``SYNTH_ARGS = -noabc`` keeps
+Yosys's own early mapping out, which saved 2.7% of the cells, see
+``runs/synth-lanes2.rst``). ``DFFHQx4`` is kept out on
+make's command line (the platform's list would replace the flow's own), so
+that every flop maps to ``DFFHQN``, which has a scan twin. ``SDF*`` and
+``ICG*`` stay out of synthesis and resizing, since scan flops and clock
+gates come only from the scan swap and the RTL's wrapper.
+``SYNTH_MEMORY_MAX_BITS`` is raised to 16,384 bits to let the SFU's 256 x 62
+coefficient table through, which is a ROM mapped to logic.
+
+At ``LANES = 2`` the netlist has 42,451 cells and 23,466 um2 of Liberty area,
+17 macros included (5,281 flops, 9 clock gates and 4 flops with an
+asynchronous reset).
+
+Timing repair
+~~~~~~~~~~~~~
+
+Repair works at both corners (``CORNERS = slow fast``), with the macros'
+typical Liberty in both. Hold is repaired with 5 ps of margin beyond the
+uncertainty, and transitions to 80% of their limit (``SLEW_MARGIN = 20``),
+which leaves the production stepping's 125 ps within reach. The flow reads
+``constraints/func.sdc``, which leaves ``scan_enable`` free outside
+sign-off, so that the shift paths are timed at the functional clock and get
+their hold repair. ``scan_mode`` stays at 0
+except during the first ``repair_design``, which leaves a net under case
+analysis alone. That net reaches every clock gate and both reset
+synchronizers.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L: the bounding square less its northeast quarter. The
+die is that polygon, and OpenROAD builds rows, taps and the power grid only
+inside it. ``flow/macros.tcl`` also puts a placement blockage over the
+notch, as a guard for the buffers that timing-driven placement inserts. The
+core is the same L set in by 2.16 um, so that the rails along the die's
+edges end on the grid's straps.
+
+``flow/floorplan.tcl`` sizes the L from the synthesized netlist at the
+starting utilization of 53%, counted over the L:
+
+.. math::
+
+   A_L = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.53}, \qquad
+   s = \sqrt{\tfrac{4}{3} A_L}
+
+The areas are those of the cells' and macros' layouts, before the scan
+swap. With 5,135 um2 of cells and 18,769 um2 of macros, ``A_L`` is
+45,102 um2 and the side ``s`` is 245.23 um, which is taken up to 245.70 um,
+a multiple of two rows (0.54 um), so that the notch's edges lie on the row
+and site grids. The L then covers 45,276 um2 at 52.8%. At RTL freeze the
+side is written into ``flow/config.mk`` as ``OUTLINE_SIDE``, so that later
+changes to the netlist leave the outline alone.
+
+Macros
+~~~~~~
+
+Every macro has its pins on one edge, so each faces its pins to the logic
+that uses it. Orientation R0 puts the pins on the west side and MY on the
+east. Each macro is flush with the core's edge, abuts another macro's back,
+or faces a channel at least 18 um wide. Rows are cut 2 um around every
+macro, so a channel of 18 um keeps rows of 14 um, wide enough for the tap
+cells. The macros' positions and the channel widths follow from the side:
+
+.. table:: Macro placement for a side of 245.70 um
+
+   =================  ===============================  ======  ==========================================
+   Region             Macros                           Facing  Position
+   =================  ===============================  ======  ==========================================
+   Southwest          Input buffers, lane 0 (2)        East    Column at x = 18.4, after a 16.2 um port band
+   Southwest          Input buffers, lane 1 (2)        West    Column against the register files' backs
+   Southwest          Register-file copies (3)         East    Column ending at the notch's west-facing edge
+   Southeast          Output buffers, lane 0 (2)       East    Column 30 um west of the second one
+   Southeast          Output buffers, lane 1 (2)       West    Column flush with the east edge
+   Northwest          Constant banks (2)               Facing  Flush north, the first flush west
+   Northwest          Microcode banks (4)              Facing  Two stacked pairs flush north, the second
+                                                               flush with the notch's west-facing edge
+   =================  ===============================  ======  ==========================================
+
+The input buffers of a lane are stacked, and the two lanes' columns face
+each other across a channel of 27.4 um, which holds the port's write data
+and the element select of both lanes. Only 32-bit operands leave the
+channel for the lanes. The register files sit east of it, with their pins
+on the lanes' side. The output buffers stand in two facing columns about 15 um
+below the notch's north-facing edge, with 30 um between them for the record
+writes and the output register, and the lanes, SFU and clip logic in the
+26 um west of them and along the south edge. In the northwest quarter the
+constant and microcode pairs leave two channels of 25.8 um, for the
+constant select and the bank select into the instruction register. The
+band below them, 33 um high, holds the sequencer, decode and the AXI
+registers.
+
+Vertical positions are multiples of 2.16 um, so that the rows (0.27 um)
+and the macros' M4 pins (0.048 um) stay on their grids.
+
+Pins
+~~~~
+
+The 790 signal pins are spread evenly along the stretch of edge beside the
+logic that they serve. Pins on a horizontal edge alternate between M5 and
+M7, and on the west edge between M4 and M6, so that every pin enters on a
+layer that runs across its edge. Each pin is 0.192 um long and as wide as
+its layer's least width.
+
+.. table:: Pin groups
+
+   ======================================  ====  =================================  =======  ============
+   Group                                   Pins  Stretch of edge                    Layers   Pitch (um)
+   ======================================  ====  =================================  =======  ============
+   ``vtx_`` port                           259   West, beside the input buffers     M4, M6   0.364
+   ``st_`` port                            139   West, between the middle and the   M4, M6   0.222
+                                                 constant banks
+   ``out_`` port                           259   Notch's north-facing edge, above   M5, M7   0.373
+                                                 the output buffers
+   AXI4-Lite, ``irq``, clock, resets,      133   South, west half                   M5, M7   0.864
+   ``axi_clk_en`` and scan
+   ======================================  ====  =================================  =======  ============
+
+On one layer the pitch is twice that of the table, at least six tracks.
+The state port's pins lie below the constant banks, since the first bank
+stands flush with the west edge and blocks M4 there.
+
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+Signals use M2 to M7, and M8 and M9 carry the supply alone. The grid joins
+the M1 and M2 rails to a mesh on M8 and M9 through straps on M5, M6 and M7,
+and joins the macros' M4 pins to M5 straps above them.
+
+.. table:: Grid layers
+
+   =====  =========  ===========  ==========================================================
+   Layer  Width      Pitch        Use
+   =====  =========  ===========  ==========================================================
+   M1/M2  0.018      0.54         Rails along the rows
+   M5     0.12       5.4          Straps over the rows, as in the kit's own grid
+   M5     0.12       2.7, 1.08    Straps over the SRAMs, and over the register files
+   M6     0.288      5.4          Straps over everything
+   M7     0.544      10.8         Straps over everything
+   M8     1.6        12.5         Mesh
+   M9     1.6        50, 2 each   Two straps of each net under every column of its bumps
+   =====  =========  ===========  ==========================================================
+
+Widths and pitches are in um, for one net. Vias between M6 and M7 use a cut
+pitch of 0.078 um and those between M8 and M9 one of 0.114 um, to keep the
+cuts to the deck's spacing.
+
+Drop budget
+~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V. The supply
+comes from the SoC's bumps over the block: a 16 um pad for each rail every
+50 um. The flow assumes the VDD bumps at (12.5 + 50i, 12.5 + 50j) um from
+the die's corner and the VSS bumps 25 um further in both directions. The L
+then holds 21 VDD and 16 VSS pads. If the SoC's bump map differs, the M9
+offsets in ``flow/pdn.tcl`` and the feed points must follow it.
+
+The power is 54 mW for the macros (4 mW for each 128- or 256-bit-wide macro
+and 2 mW for each other one) and about 38 mW for the cells at placement
+(vectorless, before the clock tree), 92 mW in all, or 131 mA. Each VSS pad
+then carries about 8 mA. Spread over its 2,500 um2 share of the L through
+the upper mesh, whose sheet resistance is about 2 ohm a square in each
+direction (M9 and M7 upright, M8 and M6 across), that costs
+``I R_s / 2 pi (ln(R/r_0) - 1/2)`` with ``R`` = 28 um and ``r_0`` = 8 um,
+about 2 mV. The rails and the via stacks to M5 add under 1 mV at the
+average cell density. The straps are therefore set by the densest loads,
+not by the average:
+
+* The 64 x 256 buffers draw 4 mW over 1,556 um2 (2.6 W/mm2), so their M5
+  straps are twice as dense as the core's.
+* The register files draw 2 mW over 234 um2 (8.5 W/mm2). With the core's
+  strap pitch over them, OpenROAD's own analysis showed 28 mV on VSS at the
+  middle copy, so their straps are five times as dense as the core's.
+
+With these straps OpenROAD's analysis of the placed design (its own 50 um
+bump array, vectorless cell power and 54 mW of macros) gives 16.0 mV on VDD
+and 14.7 mV on VSS, 2.3% and 2.1%. The worst points are a cluster of the
+sequencer's cells below the microcode banks and the middle register file.
+The clock tree will add its power to this. The sign-off figure comes from
+``signoff`` with the bump map as sources and the workload's power.
+
+Feed points
+~~~~~~~~~~~
+
+``scripts/bump_sources.tcl`` reads the grid of a floorplan database and
+writes four feed points along each M9 strap under each pad into
+``signoff/medellin_ge.bumps.toml``, which the sign-off configuration
+includes. Run ``make flow-bumps`` again and commit the file whenever the
+outline or the grid changes.
+
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every ``DFFHQN`` flop with the ``SDFH`` scan
+flop of the same drive, under the same instance name, and ties its scan
+enable to ``scan_enable``. The four flops of the two reset synchronizers have
+an asynchronous reset, and no ASAP7 scan flop has one, so they stay plain
+and off the chains. No chain can therefore end on a synchronizer's first
+stage.
+
+After global placement ``flow/scan_stitch.tcl`` builds eight chains from
+``scan_in[i]`` to ``scan_out[i]``. The flops clocked through
+``u_axi_clock_gate`` form chain 0, filled up to the common length with the
+core flops nearest to them. The rest are ordered along a Hilbert curve over
+the die and cut into seven chains of equal length, so that each chain covers
+one compact region. Each chain is then turned so that it ends at the end
+nearer its scan output. ``scan_out[i]`` is tied low in the RTL, and the
+stitch moves the port from its tie cell to the chain's last flop and
+removes the tie.
+The scan flop has only an inverted output, so the data inverts at every
+flop of a chain. The chain order is written to ``scan_chains.txt`` in the
+results folder.
+
+
+Clock tree
+----------
+
+``flow/cts.tcl`` sets the clock wires' estimate to M5, which has under half
+the resistance of the platform's average wire, and takes the macros' clock
+pins off their nets before the tree is built. The tree builder would
+otherwise put the 17 macros on a tree of their own. ``flow/cts_post.tcl``
+then hangs each macro clock pin on the input net of the leaf buffer nearest
+to it, one level above the registers, so that the macros are clocked about
+one buffer (near 60 ps at the slow corner) ahead of the registers that drive
+them. That meets the macros' 50 ps input hold by skew rather than by hold
+buffers. The hook then sets ``clock_tree_built``, reads the SDC again so
+that the port budgets count from the registers' mean clock arrival, and
+repairs setup and hold.
+
+
+Checks
+------
+
+CI runs ``make ci-flow``, which builds the stages through global placement
+and then runs three checks. Each fails the build on any miss.
+
+``scripts/check_global_place.tcl`` reads the placed database and the
+functional SDC in OpenROAD. It fails on an SDC query pattern that matches
+nothing, on an unconstrained endpoint, an unclocked register, an output
+without a delay, a timing loop or a generated clock that misses its master,
+on a macro that is not fixed, lies outside the L, overlaps another, is off
+the 2.16 um grid or is rotated, and on a supply pin off its net or a supply
+net in more than one piece.
+
+``signoff run --early`` holds the constraints of both modes to the locked
+limits and judges the tap rule on the placed rows.
+
+``scripts/check_floorplan.tcl`` holds the placed design to the floorplan
+and scan targets: the starting utilization within one point of 53% over
+the L, no rows in the notch and a blockage over it, rows 2 um from every
+macro, at least 14 um of free space before each macro's pins, each port on
+its edge and layers, signals on M2 to M7 and the supply on M8 and M9, and
+eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop
+once, within 10% of each other in length, with the AXI domain on one chain.

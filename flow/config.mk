@@ -1,0 +1,40 @@
+# Medellin-GE flow settings for OpenROAD-flow-scripts
+
+# Design and synthesis
+include $(dir $(DESIGN_CONFIG))synth.mk
+
+# Timing repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export TARGET_UTILIZATION = 53
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place.tcl
+export PLACE_DENSITY ?= 0.55
+export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/route.tcl

@@ -1,0 +1,139 @@
+# Medellin-GE implementation flow
+
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_DESIGN_JSON ?= $(CURDIR)/design.json
+FLOW_LANES ?= 2
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/medellin_ge/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+FLOW_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_JSON=$(FLOW_DESIGN_JSON) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_TOP_PARAMS='LANES $(FLOW_LANES)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+# Run ORFS steps one after another, also under make -j, since each needs the one before
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
+
+FLOW_RTL = $(shell flow/design_files.py $(FLOW_DESIGN_JSON))
+
+# Stage inputs, hashed by content
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DESIGN_JSON) flow/synth.mk flow/design_files.py constraints/func.sdc
+FLOORPLAN_INPUTS = flow/synth.mk flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/pdn.tcl constraints/func.sdc
+GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/config.mk flow/place.tcl
+CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl constraints/func.sdc
+ROUTE_INPUTS = flow/config.mk flow/route.tcl
+FINAL_INPUTS = flow/config.mk
+
+.PHONY: synth floorplan global-place place cts route final
+.PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+global-place: $(FLOW_STAMPS)/global_place.done
+place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+# Write a stage's input hash, and touch it only when the content changes. The hash takes in
+# the previous stage's, once that stage is done, and no path of the checkout.
+# $(1) stage, $(2) input files, $(3) previous stage
+define flow_hash
+$(FLOW_STAMPS)/$(1).hash: FORCE $(if $(3),$(FLOW_STAMPS)/$(3).done)
+	@mkdir -p $$(@D)
+	@{ echo "$(FLOW_SETTINGS)"; $(if $(3),cat $(FLOW_STAMPS)/$(3).hash;) sha256sum $(2); } \
+	  | sed 's|$(CURDIR)/||g' | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call flow_hash,synth,$(SYNTH_INPUTS),))
+$(eval $(call flow_hash,floorplan,$(FLOORPLAN_INPUTS),synth))
+$(eval $(call flow_hash,global_place,$(GLOBAL_PLACE_INPUTS),floorplan))
+$(eval $(call flow_hash,place,$(PLACE_INPUTS),global_place))
+$(eval $(call flow_hash,cts,$(CTS_INPUTS),place))
+$(eval $(call flow_hash,route,$(ROUTE_INPUTS),cts))
+$(eval $(call flow_hash,final,$(FINAL_INPUTS),route))
+
+# Stages
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	@echo "flow: synthesis"
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synth.done
+	@echo "flow: floorplan, macros, taps, power grid"
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.hash $(FLOW_STAMPS)/floorplan.done
+	@echo "flow: global placement and scan stitching"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/global_place.done
+	@echo "flow: repair and detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	@echo "flow: clock tree"
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/cts.done
+	@echo "flow: routing"
+	$(ORFS) do-route
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	@echo "flow: final views"
+	$(ORFS) do-finish
+	touch $@
+
+# Checks run in CI
+flow-check: global-place
+	@echo "flow: constraint, macro and supply check after global placement"
+	DB=$(FLOW_RESULTS)/3_3_place_gp.odb SDC=constraints/func.sdc \
+	  $(OPENROAD) -log $(FLOW_LOGS)/check_global_place.log scripts/check_global_place.tcl
+
+flow-early: global-place
+	@echo "flow: signoff --early on the placed database"
+	signoff run signoff/medellin_ge.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+floorplan-check: global-place
+	@echo "flow: floorplan and scan targets"
+	DB=$(FLOW_RESULTS)/3_3_place_gp.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb CONFIG=flow/config.mk \
+	  $(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+ci-flow: flow-check flow-early floorplan-check
+
+flow-clean-stamps:
+	rm -rf $(FLOW_STAMPS)
+
+# Supply feed points for sign-off, from the floorplan's grid
+flow-bumps: floorplan
+	DB=$(FLOW_RESULTS)/2_floorplan.odb OUT=signoff/medellin_ge.bumps.toml \
+	  $(OPENROAD) -log $(FLOW_LOGS)/bump_sources.log scripts/bump_sources.tcl
+
+# Placed timing by unit, for the RTL's owners
+flow-timing: place
+	DB=$(FLOW_RESULTS)/3_place.odb SDC=constraints/func.sdc \
+	  $(OPENROAD) -log $(FLOW_LOGS)/place_timing.log scripts/place_timing.tcl
+
+# Picture of the placed design, drawn by KLayout
+flow-picture: place
+	@echo "flow: layout picture of the placed design"
+	DB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_RESULTS)/3_place.def $(OPENROAD) scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
+	  -rd png_file=$(FLOW_REPORTS)/3_place.png

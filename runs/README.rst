@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run below decided something, and has a record of its own. Timing is
+at the slow corner with the functional SDC (5% derates, 10% on the macros,
+40 ps setup and 5 ps hold uncertainty), ideal clocks and placement
+parasitics, after ``repair_design`` and before any timing repair. The macros'
+Liberty is typical only, so every figure that rests on it is an estimate.
+Area is the cell, tap and macro area that ORFS reports after detailed
+placement, with its share of the L in brackets. Overflow is the global
+placer's routing congestion estimate, because no run has been routed yet.
+
+.. table:: Runs
+
+   ===============  ==========  ==============  ========  ========  =========  ========  ===  ================
+   Run              Date        Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+   ===============  ==========  ==============  ========  ========  =========  ========  ===  ================
+   `synth-lanes2`_  2026-12-19  Synthesis       n/a       n/a       n/a        n/a       n/a  23,432 (Liberty)
+   `place-first`_   2026-12-19  Detailed place  -247      -6.55     10.7       1.18      n/a  24,432 (53.7%)
+   `l-outline`_     2026-12-20  Global place    n/a       n/a       n/a        n/a       n/a  n/a
+   `check-faults`_  2026-12-20  Checks only     n/a       n/a       n/a        n/a       n/a  n/a
+   `place-second`_  2026-12-20  Detailed place  -181      -2.00     15.8       1.20      n/a  24,451 (54.0%)
+   `place-third`_   2026-12-20  Detailed place  -20       -0.05     21.8       1.23      n/a  24,453 (54.0%)
+   ===============  ==========  ==============  ========  ========  =========  ========  ===  ================
+
+.. _synth-lanes2: synth-lanes2.rst
+.. _place-first: place-first.rst
+.. _l-outline: l-outline.rst
+.. _check-faults: check-faults.rst
+.. _place-second: place-second.rst
+.. _place-third: place-third.rst

@@ -1,0 +1,55 @@
+# Medellin-GE sign-off configuration
+
+include = ["signoff/medellin_ge.limits.toml", "signoff/medellin_ge.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/medellin_ge/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/medellin_ge/base/6_final.odb"
+gds = "build/flow/results/asap7/medellin_ge/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and released through ge_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives both resets through the synchronizers' bypass, and holds them during the shift"
+
+# Scan
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after global placement"

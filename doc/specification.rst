@@ -454,18 +454,20 @@ Floorplan
 The outline is an L, the bounding square less its northeast quarter, where
 primitive setup sits. The flow sizes it from the synthesized netlist at 53%
 starting utilization, counting cells and macros over the L and never over
-the bounding square. The first synthesis at ``LANES = 2`` (run record
-``runs/synth-lanes2.rst``) gave 4,675 um2 of cells and 18,769 um2 of macros.
+the bounding square. It takes the layout area of the cells, which is a little
+larger than their Liberty area. At ``LANES = 2`` the synthesized netlist has
+5,135 um2 of cells and 18,769 um2 of macros (run records
+``runs/synth-lanes2.rst`` and ``runs/place-third.rst``).
 
 .. math::
 
    A_L = \frac{A_{cells} + A_{macros}}{0.53}, \qquad
    s = \sqrt{\tfrac{4}{3} A_L}
 
-With the scan flip-flops that the flow swaps in before placement, the side
-``s`` comes to 245.16 um (rounded up to the row pitch), an L of 45,077 um2
-(run record ``runs/place-second.rst``). The core is the L set in by 2.16 um,
-so that the rails at the die's edge and along the notch reach the grid.
+The side ``s`` comes to 245.70 um after rounding up to the row and site
+grids, an L of 45,276 um2 and 52.8% starting utilization. The core is the L
+set in by 2.16 um, so that the rails at the die's edge and along the notch
+reach the grid.
 
 .. table:: Regions
 
@@ -524,9 +526,9 @@ drive them, so that skew rather than buffers meets that hold.
 Scan chains
 -----------
 
-The first placement held 5,281 flip-flops. The four of the two reset
-synchronizers stay off the chains, so 5,277 scan flip-flops form eight
-chains of 659 or 660. The 89 flip-flops of the AXI domain sit together in
+The third placement holds 5,285 flip-flops. The four of the two reset
+synchronizers stay off the chains, so 5,281 scan flip-flops form eight
+chains of 660 or 661. The 89 flip-flops of the AXI domain sit together in
 one chain, so that they shift as one group behind ``u_axi_clock_gate``.
 
 

@@ -12,15 +12,15 @@ FLOW_VARIANT=lanesN``, 2026-12-20), and placed at two lanes.
    LANES  Synthesized  Area with     Flops  Macros       Placed cells
                        macros (um2)
    =====  ===========  ============  =====  ===========  =========================
-   1      28,123       15,682        3,537  13            about 30,300 (estimate)
-   2      42,451       23,466        5,281  17            45,693 (``place-second``)
-   3      56,385       31,946        7,028  24            about 60,700 (estimate)
+   1      28,123       15,682        3,537  13            about 30,600 (estimate)
+   2      42,451       23,466        5,285  17            46,253 (``place-third``)
+   3      56,385       31,946        7,028  24            about 61,400 (estimate)
    =====  ===========  ============  =====  ===========  =========================
 
-Placement added 7.6% to the synthesized count at two lanes (scan, port
+Placement added 9.0% to the synthesized count at two lanes (scan, port
 buffers and slew repair), before the clock tree and timing repair. The
 estimates for one and three lanes apply the same ratio. Two lanes land
-about 4,300 cells under 50,000 and three lanes about 10,700 over, so
+about 3,700 cells under 50,000 and three lanes about 11,400 over, so
 ``LANES`` stays 2, the value that the memory plan assumes. At three lanes
 each register-file copy would need two macros and the design 24 macros, so
 that value would also have reopened the floorplan.

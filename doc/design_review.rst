@@ -23,7 +23,7 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
      - W and W2 carry a write bit per lane, and a lane forwards only from its
        own writes.
      - Bench run ``forwarding``: masked producers at distances 6, 7 and 8 in
-       each lane, against the model (*planned*).
+       each lane, against the model. Passes (a3ea1b5).
    * - R2
      - A matrix-only commit left the shadow bank's other rows from two commits
        earlier, or unknown after reset.
@@ -32,8 +32,8 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        commits earlier, and every commit must write every row that its draws
        read.
      - Bench run ``commits`` with a matrix-only commit between two full
-       commits (*planned*). Four-state simulation with an X check on constant
-       reads (*planned*).
+       commits. Passes (a3ea1b5). Four-state simulation with an X check on
+       constant reads (*planned*).
    * - R3
      - With an SFU write slot 8 words out, a one-cycle wait at a buffer swap
        let the SFU run on while issue stopped, so an SFU write met a W write
@@ -44,22 +44,25 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        iterations, the loop body with every lane inactive, so the static
        schedule holds across every wait (see R15 for why the pipeline is not
        frozen instead).
-     - Bench run with gaps inserted before batches close on the lighting
-       case: the conflict bit stays clear and results match the model
-       (*planned*).
+     - Bench run ``lighting`` with gaps inserted before batches close: the
+       conflict bit stays clear and results match the model. Passes
+       (a3ea1b5).
    * - R4
      - Stride 3 gave 21 vertices per lane and an odd tail for the two-vertex
        loop, 16.3 to 16.8 cycles per vertex.
      - Medium
      - A full batch holds an even count per lane: 64, 32, 20 and 16 for
        strides 1 to 4.
-     - Bench runs at every stride over several batches (*planned*).
+     - Bench run ``strides``: strides 2, 3 and 4, each with a draw of over
+       512 vertices and odd tails. Passes (a3ea1b5). Only the stride-1
+       workload prints the throughput figure (15.91).
    * - R5
      - Passing color through took a 17th input-buffer read per vertex.
      - Medium
      - The emit takes its element from the beat that the same word reads.
-     - Throughput run with color in the position's beat, and a case with
-       color in another beat (*planned*).
+     - Bench run ``workload`` with color in the position's beat (15.91
+       cycles per vertex per lane), and the ``arith`` and ``lighting`` cases,
+       which emit from other beats. Pass (a3ea1b5).
    * - R6
      - A commit for draw N+2 that arrived while draw N was in the lanes was
        applied to draw N+1.
@@ -67,21 +70,24 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
      - A commit applies to the first draw whose first vertex beat is accepted
        after the ``st_last`` beat, with the same-edge case stated.
      - Bench run ``commits``, repeated with the vertex source slowed, against
-       the model, and a directed same-edge case (*planned*).
+       the model, and run ``same_edge`` with the commit one edge before, on
+       and after a draw's first beat. Pass (a3ea1b5).
    * - R7
      - A ready output from a synchronous-reset flip-flop took a beat on the
        edge at which the buffer pointers reset, and the beat was lost.
      - High
      - Every ready output is gated by its domain's synchronized reset.
      - Bench assertion that no handshake completes while a port's reset is
-       low, with resets at random offsets in the cycle (*planned*).
+       low, with resets at random offsets in the cycle, in runs
+       ``core_reset`` and ``axi_reset``. Pass (a3ea1b5). The assertion caught
+       ``out_valid`` and ``s_axi_rvalid`` on a reset edge, since fixed.
    * - R8
      - A status read during a long core reset hung the bus.
      - Medium
      - Core register and microcode accesses complete at once with SLVERR
        while the core is in reset, and ``AXI_STATUS.CORE_RESET`` shows it.
      - Bench run ``core_reset``: every register class during the reset and a
-       write at each phase around it (*planned*).
+       write at each phase around it. Passes (a3ea1b5).
    * - R9
      - A schedule made for two lanes collided at three, because SFU writes
        and indexed constant reads take one slot per lane.
@@ -89,8 +95,9 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
      - ``CONFIG.LANES`` is readable, the specification gives the
        lane-dependent timing for each value, and the test microcode is
        generated for the chosen value.
-     - Lighting and skinning cases at the chosen ``LANES`` with the conflict
-       bit clear (*planned*). Size run that records the choice (*planned*).
+     - Lighting and skinning cases at ``LANES = 2`` with the conflict bit
+       clear. Pass (a3ea1b5). Synthesis at one, two and three lanes in
+       ``runs/lanes.rst``.
    * - R10
      - About 3,100 macro inputs need 50 ps of hold. Repaired just above zero,
        they fail together when hold uncertainty rises to 10 ps, and the repair
@@ -107,8 +114,9 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
      - High
      - One clock port. ``axi_clk`` is generated inside by a clock gate,
        opened by ``axi_clk_en``.
-     - Timing of both modes at SS and FF with the generated clock, and a bench
-       assertion on the ``axi_clk_en`` contract (*planned*).
+     - Bench assertion on the ``axi_clk_en`` contract, in every run.
+       ``signoff run --early`` holds both modes' constraints with the
+       generated clock (603901a). Timing of the routed layout (*planned*).
    * - R12
      - One feed point per bump understated the drop at the 64x256 macro
        columns, which draw about 2 W/mm2 (3.5 to 4.5% by the kit's figures).
@@ -122,7 +130,9 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        layers run horizontally.
      - Medium
      - South and notch pins on M5 and M7, west pins on M4 and M6.
-     - CI floorplan check of each pin's layer against its edge (*planned*).
+     - CI floorplan check (``scripts/check_floorplan.tcl``) of each pin's
+       layer against its edge. Passes (603901a), and fails on a vertex pin
+       moved to the south edge on M4 (``runs/check-faults.rst``).
    * - R14
      - The reviewer asked for a cell limit of 50,000 and a locked limits file
        for the ECO.
@@ -131,8 +141,8 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        synthesis settings alone move it by half. The placed count is held to
        about 50,000 by ``LANES`` and the project's own figure. The ECO's
        targets are a late change and stand in its own sign-off configuration.
-     - Size run that records the placed count (*planned*), and the ECO's own
-       sign-off (*planned*).
+     - Size run in ``runs/lanes.rst`` (46,253 placed cells before the clock
+       tree), and the ECO's own sign-off (*planned*).
    * - R15
      - Found while writing the specification. With R3's first fix, every wait
        froze the pipeline. At the end of a draw the sequencer waits for the
@@ -141,5 +151,5 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
      - High
      - Waits happen only with an empty pipeline. Flush iterations drain the
        active work first, as R3 describes.
-     - Every bench case ends a draw with no further input and waits for
-       ``out_last`` (*planned*).
+     - Every bench case ends its last draw with no further input and waits
+       for every record and ``out_last``. Passes (a3ea1b5).

@@ -32,8 +32,9 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        commits earlier, and every commit must write every row that its draws
        read.
      - Bench run ``commits`` with a matrix-only commit between two full
-       commits. Passes (a3ea1b5). Four-state simulation with an X check on
-       constant reads (*planned*).
+       commits. Passes (a3ea1b5). Four-state simulation in Icarus
+       (``make x-check``) that replays the ``commits`` case and finds no
+       unknown control output. Passes on the RTL of a3ea1b5.
    * - R3
      - With an SFU write slot 8 words out, a one-cycle wait at a buffer swap
        let the SFU run on while issue stopped, so an SFU write met a W write

@@ -391,3 +391,146 @@ What is not checked
   refuses a case made for another count.
 * The ``shift`` mode. ``scan_mode`` and ``scan_enable`` are held at 0, and scan
   is covered by the scan shift simulation.
+
+
+Project checks
+--------------
+
+Three scripts of the project cover the targets that sign-off does not
+measure. ``tests/checks.mk`` runs them and holds their limits, which are the
+specification's. Run all three from the project's root::
+
+   make project-checks
+
+Each target can also be run alone (``scan-sim``, ``x-check``,
+``physical-check``). They read the final database
+``build/flow/results/asap7/medellin_ge/base/6_final.odb`` unless you give
+another one with ``CHECK_DB=`` (or a netlist with ``CHECK_NETLIST=``). Their
+work files go to ``build/checks/``. Each script prints its progress and ends
+with a PASS or FAIL line, and a failure exits non-zero. A missing tool, file
+or limit, a crash and a report that can't be read are failures.
+``project-checks`` runs all three and fails after the last one if any failed.
+
+.. table:: Project checks
+
+   ==================  ===============================  ========================================================
+   Target              Script                           Limit
+   ==================  ===============================  ========================================================
+   ``scan-sim``        ``scripts/scan_shift_sim.tcl``   Every bit shifted through each of the 8 chains arrives
+                                                        at its ``scan_out`` with the chain's latency and
+                                                        inversion, and every flop holds the bit of its place
+                                                        in the chain file
+   ``x-check``         ``scripts/x_check_sim.tcl``      No control output is unknown after the resets
+   ``physical-check``  ``scripts/check_physical.tcl``   Placed cells within 10% of 50,000, at most 35% SLVT
+                                                        cells, starting utilization within 1 point of 53%
+   ==================  ===============================  ========================================================
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The script writes the netlist of the database with OpenROAD, builds a model of
+every cell from the functions in the slow corner's Liberty with Yosys, and
+simulates the netlist in Icarus with ``tests/scan_shift_tb.sv``. The clock
+gate model is ``tests/icg_model.sv``, and the macros use the models in
+``macros/``. ``scan_mode`` and ``scan_enable`` are 1, the resets are held
+inactive and ``clk`` runs at the 10 ns shift period.
+
+Every chain gets the same sequence of blocks, each as long as the longest
+chain: a single one, a repeated 0011, and one block for each bit of a code
+made of the chain number and the flop's place in the chain. At the end of
+each block the testbench compares the output of every flop named in the
+flow's ``scan_chains.txt`` with the bit that its place should hold, so the
+codes tell apart any two flops of the design. Every ``scan_out`` bit is
+compared as well, after a latency of the chain's length. The scan flop
+``SDFHx1`` has only an inverted output, so the data inverts at every flop,
+and a chain of odd length delivers its input inverted. The script also fails
+when the chain file holds a different number of flops from the netlist's scan
+flops. Icarus is four-state, so a scan input left open shows as an unknown
+bit and fails.
+
+The simulation takes about 11 minutes for the placed design, almost all of it
+in Icarus. A netlist compiled by Verilator ran in under a second, but took
+15 minutes to build on four threads and is two-state, so the check uses
+Icarus.
+
+Four-state check after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/x_check_tb.sv`` simulates the RTL of ``design.json`` in Icarus
+(``-g2012``) with both resets low for 20 cycles from time zero, then releases
+them. From cycle 8 on, in the middle of every ``clk`` cycle, it requires a
+known value on every ready and valid output, ``out_last``, ``irq``,
+``s_axi_bresp``, ``s_axi_rresp`` and ``scan_out``, and on ``out_data`` and
+``s_axi_rdata`` while their valid is high. The run reads every register
+class, replays the ``commits`` case (a matrix-only commit between full ones,
+design review R2) and compares its 171 records with the case, then resets
+the core domain alone and the AXI domain alone and reads the registers again.
+It takes under a minute.
+
+The RTL compiles in Icarus 13.0 as it is. Icarus prints ``sorry: constant
+selects in always_* processes are not fully supported`` for
+``ge_fma_round.sv``, ``ge_unorm8.sv``, ``ge_clip_test.sv`` and
+``ge_sfu_prepare.sv``. That only widens the sensitivity of those blocks.
+Icarus can't compile the concurrent assertion on ``axi_clk_en`` in
+``medellin_ge.sv``, so the script passes ``-gsupported-assertions`` and that
+assertion is left to the testbench on Verilator.
+
+Size, threshold and clock check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_physical.tcl`` reads the database in OpenROAD with the slow
+corner's Liberty. It counts placed cells without taps, fill and decap, and
+holds the count to 50,000 within 10% and the share of SLVT cells to 35%. It
+gives the utilization over the L (the die polygon): the starting one, from
+the synthesized cells and macros of ``1_synth.odb``, and the current one at
+the database's stage. The starting utilization must lie within one point of
+53%, and the flow's ``TARGET_UTILIZATION`` must equal 53.
+
+On a database with a clock tree (the clock port then drives no flop
+directly), the script also reports for each clock the insertion delay and
+skew over its registers, the mean arrival of the macro clock pins against
+the registers' mean, and the spread of the clock arrivals at the registers
+on port paths, with placement parasitics at the slow corner. The
+specification sets no limit on these figures, so they are reported only.
+Sign-off's ``clocks`` check holds the port registers to its own limit.
+
+Results
+~~~~~~~
+
+The scan simulation and the physical check were run on the placed database
+(``3_place.odb``) of run ``place-third``, which has no clock tree yet, and
+the four-state check on the RTL of the same checkout. ``make
+project-checks`` took 13 minutes. None of the checks has run on a final
+database.
+
+.. table:: Project checks on the placed database
+
+   ==================  =============================================================  ======
+   Check               Figure                                                         Result
+   ==================  =============================================================  ======
+   ``scan-sim``        8 chains of 661 and 660 flops (5,281 scan flops), 79,215       PASS
+                       flop states and 79,335 ``scan_out`` bits compared, no
+                       mismatch
+   ``x-check``         7,332 cycles checked, 39 register reads, 171 of 171 records    PASS
+                       equal to the case, no unknown output
+   ``physical-check``  46,253 placed cells (7.5% under 50,000), no SLVT cell,         PASS
+                       starting utilization 52.8%, now 54.6% of 45,276 um2
+   ==================  =============================================================  ======
+
+Each script was seen to fail on a bad input:
+
+* ``scan-sim`` on two copies of the placed netlist. In the first, the scan
+  input of the flop at place 300 of chain 2 was left open. ``scan_out[2]``
+  was then unknown from edge 659 on, and 5,415 flop states differed. In the
+  second, the scan inputs of the flops at place 200 of chains 1 and 4 were
+  exchanged, which keeps both chains' lengths. Chains 1 and 4 then differed
+  from the 13th block on, the first whose code holds a chain bit in which
+  they differ (1,844 flop states and 2,644 ``scan_out`` bits).
+* ``x-check`` on a copy of the RTL whose AXI slave does not reset its
+  response code. ``s_axi_bresp`` and ``s_axi_rresp`` were unknown from
+  cycle 8 until the first response, 48 unknown values in all.
+* ``physical-check`` on a copy of the placed database with two fifths of its
+  cells swapped to SLVT (39.9% against 35%), and on a missing database.
+
+The clock figures were only exercised on a clock tree built outside the
+flow, so they have no project figure yet.

@@ -1,0 +1,43 @@
+# Project checks beside sign-off
+
+# Limits of the specification that sign-off does not hold
+export CHECK_CELLS = 50000
+export CHECK_CELLS_TOLERANCE_PCT = 10
+export CHECK_SLVT_MAX_PCT = 35
+export CHECK_UTILIZATION_PCT = 53
+export CHECK_UTILIZATION_TOLERANCE_PCT = 1
+export CHECK_SCAN_CHAINS = 8
+export CHECK_SCAN_PERIOD_NS = 10
+
+# Inputs, the final database of the flow unless given
+CHECK_RESULTS ?= build/flow/results/asap7/medellin_ge/base
+CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(CHECK_DB)
+CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CHECK_SYNTH_DB ?= $(CHECK_RESULTS)/1_synth.odb
+CHECK_WORK ?= build/checks
+
+.PHONY: scan-sim x-check physical-check project-checks
+
+# Shift a pattern through every scan chain of the netlist
+scan-sim:
+	tclsh scripts/scan_shift_sim.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_WORK)/scan_sim
+
+# Look for unknown control outputs of the RTL after reset
+x-check:
+	tclsh scripts/x_check_sim.tcl $(CHECK_WORK)/x_check
+
+# Hold the database to the size, threshold and utilization targets, and report its clocks
+physical-check:
+	mkdir -p $(CHECK_WORK)
+	DB=$(CHECK_DB) SYNTH_DB=$(CHECK_SYNTH_DB) CONFIG=flow/config.mk SDC=constraints/func.sdc \
+	  openroad -no_init -exit -threads 4 -log $(CHECK_WORK)/physical.log scripts/check_physical.tcl
+
+# Run all three, and fail after the last one if any failed
+project-checks:
+	@failed=""; \
+	for target in x-check scan-sim physical-check; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project-checks: FAIL,$$failed"; exit 1; fi; \
+	echo "project-checks: PASS"

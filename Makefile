@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF := signoff run signoff/medellin_ge.toml
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: all ci ci-units ci-signoff
+.PHONY: all ci ci-units ci-signoff signoff
 all: ci
 
 -include tb/unit/fma.mk
@@ -26,3 +26,12 @@ ci-signoff:
 # Everything that CI runs: the sign-off checks beside the flow
 ci: ci-units
 	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+
+# Whole sign-off: the layout to GDS, the sign-off command and the project's own checks
+signoff: final
+	@status=0; \
+	echo "signoff: signoff run, every check"; \
+	$(SIGNOFF) --out build/signoff || status=1; \
+	echo "signoff: project checks"; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status

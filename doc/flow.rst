@@ -19,24 +19,26 @@ under ``build/flow/results/asap7/medellin_ge/base/``, its logs under
 
 .. table:: Flow targets
 
-   ====================  ==========================================================================
-   Target                Work
-   ====================  ==========================================================================
-   ``synth``             Yosys synthesis of the RTL that ``design.json`` lists (``1_synth.odb``)
-   ``floorplan``         Outline, macros, pins, taps and power grid (``2_floorplan.odb``)
-   ``global-place``      Scan swap, global placement and scan stitching (``3_3_place_gp.odb``)
-   ``place``             Repair of slew, load and fanout, and detailed placement (``3_place.odb``)
-   ``cts``               Clock tree, macro clock pins, setup and hold repair (``4_cts.odb``)
-   ``route``             Global and detailed routing
-   ``final``             Final database, GDS and reports (``6_final.odb``)
-   ``flow-check``        Constraints, macros and supplies after global placement
-   ``flow-early``        ``signoff run --early`` on the globally placed database
-   ``floorplan-check``   Floorplan and scan targets on the globally placed database
-   ``ci-flow``           The three checks above, with the stages that they need
-   ``flow-bumps``        Supply feed points for sign-off, from the floorplan's grid
-   ``flow-timing``       Placed timing at the slow corner, failing endpoints grouped by unit
-   ``flow-picture``      Picture of the placed design (``3_place.png`` in the reports folder)
-   ====================  ==========================================================================
+   ======================  ==========================================================================
+   Target                  Work
+   ======================  ==========================================================================
+   ``synth``               Yosys synthesis of the RTL that ``design.json`` lists (``1_synth.odb``)
+   ``floorplan``           Outline, macros, pins, taps and power grid (``2_floorplan.odb``)
+   ``global-place``        Scan swap, global placement and scan stitching (``3_3_place_gp.odb``)
+   ``place``               Repair of slew, load and fanout, and detailed placement (``3_place.odb``)
+   ``cts``                 Clock tree, macro clock pins, setup and hold repair (``4_cts.odb``)
+   ``route``               Global and detailed routing, fill cells (``5_route.odb``)
+   ``final``               Final database, reports and GDS (``6_final.odb``, ``6_final.gds``)
+   ``flow-check``          Constraints, macros and supplies after global placement
+   ``flow-early``          ``signoff run --early`` on the globally placed database
+   ``floorplan-check``     Floorplan and scan targets on the globally placed database
+   ``ci-flow``             The three checks above, with the stages that they need
+   ``flow-bumps``          Supply feed points for sign-off, from the floorplan's grid
+   ``flow-timing``         Placed timing at the slow corner, failing endpoints grouped by unit
+   ``flow-picture``        Picture of the placed design (``3_place.png`` in the reports folder)
+   ``flow-stage-timing``   Setup, hold and cell counts of one stage's database at both corners
+   ``flow-route-picture``  Picture of the routed design (``6_final.png`` in the reports folder)
+   ======================  ==========================================================================
 
 A stage is run again when the content of one of its inputs changes: the RTL,
 the constraints, the flow settings or its hook scripts. ``flow/flow.mk``
@@ -79,8 +81,8 @@ Stages and settings
    Global placement, before     ``flow/scan_swap.tcl``     Swaps plain flops for scan flops
    Global placement, after      ``flow/scan_stitch.tcl``   Stitches eight chains by location
    Repair, before               ``flow/place.tcl``         Frees ``scan_mode`` for slew repair
-   Clock tree, before           ``flow/cts.tcl``           Sets the clock wire model, sets the macro clock pins aside
-   Clock tree, after            ``flow/cts_post.tcl``      Hangs the macro clock pins back, rereads the SDC, repairs
+   Clock tree, before           ``flow/cts.tcl``           Sets the clock wire model
+   Clock tree, after            ``flow/cts_post.tcl``      Balances gates and macros, rereads the SDC, repairs
    Global route and final       ``flow/route.tcl``         Gives M8 and M9 their resistance
    ===========================  =========================  ===========================================
 
@@ -325,17 +327,63 @@ results folder.
 Clock tree
 ----------
 
-``flow/cts.tcl`` sets the clock wires' estimate to M5, which has under half
-the resistance of the platform's average wire, and takes the macros' clock
-pins off their nets before the tree is built. The tree builder would
-otherwise put the 17 macros on a tree of their own. ``flow/cts_post.tcl``
-then hangs each macro clock pin on the input net of the leaf buffer nearest
-to it, one level above the registers, so that the macros are clocked about
-one buffer (near 60 ps at the slow corner) ahead of the registers that drive
-them. That meets the macros' 50 ps input hold by skew rather than by hold
-buffers. The hook then sets ``clock_tree_built``, reads the SDC again so
-that the port budgets count from the registers' mean clock arrival, and
-repairs setup and hold.
+The tree builder (TritonCTS, with the flow's stock settings) builds the
+tree, and ``flow/cts_post.tcl`` then balances it with the procedures in
+``flow/clock_balance.tcl``. ``flow/cts.tcl`` only sets the clock wires'
+estimate to M5, which has under half the resistance of the platform's
+average wire.
+
+The tree builder puts the nine clock gates and the 20 macro clock pins on a
+tree of their own beside the free registers' tree, and balances the two
+with chains of delay buffers. It takes each gate's branch below the gate as
+nothing, so that the registers behind the gates came out up to 510 ps after
+the free ones (the AXI gate got 17 delay buffers), and the macros about
+20 ps after the registers. The hook corrects both, in this order:
+
+#. A BUFx24 is placed beside the ``clk`` port, because the board's BUFx2
+   otherwise drives the wire to the tree's root in the middle of the die.
+#. For each clock gate, the delay from its clock pin to the mean of its
+   registers is measured, and the gate's clock pin is moved to the net of
+   the tree (any level, delay chains included) whose arrival plus that
+   delay comes nearest the free registers' mean. Each micron between the
+   pin and the net counts as 0.4 ps, so that a near net wins.
+#. Each macro gets its own BUFx12, placed 3 um out from its clock pins,
+   whose input is hung on a net of the macros' own branch (nets named for
+   ``clk``, never for ``clk_regs``) about 60 ps ahead of the macro's target.
+   The target is 60 ps before the registers' mean, so that the macros'
+   50 ps input hold is met by skew rather than by hold buffers. The buffer
+   keeps the pins' 25 fF off the tree. Hung straight on a register branch,
+   the pins slowed the registers below it by up to 200 ps.
+#. Clock buffers left without a load are removed.
+
+Every step prints its figures, which ``runs/cts-second.rst`` records. The
+hook then sets ``clock_tree_built``, reads the SDC again so that the port
+budgets count from the registers' mean clock arrival, and repairs setup and
+hold at both corners.
+
+Note that OpenSTA gives the generated clock ``axi_clk`` the slow corner's
+latency up to its gate at the fast corner too, when both corners are loaded
+in one session. The flow's repair therefore sees hold misses of up to
+200 ps at the fast corner on the AXI domain's inputs from the core domain,
+which a session with one corner does not show. The flow's figures list
+them, and sign-off judges hold one corner at a time.
+
+``make flow-stage-timing FLOW_STAGE=4_cts`` reports setup and hold at both
+corners and the cell counts of a stage's database, with placement
+parasitics and the clock wires on M5. ``FLOW_PARASITICS`` can be
+``global_route`` or ``spef`` for later stages.
+
+
+Routing and final views
+-----------------------
+
+Global routing uses M2 to M7 with the platform's adjustment of 0.25 on
+every layer, and repairs design and timing once more with the global
+route's parasitics. ``flow/route.tcl`` gives M8 and M9 the extraction
+rules' resistance before global routing and before the final report, which
+the platform leaves out. ``make final`` writes ``6_final.odb``, the final
+reports and the GDS (``6_final.gds``), and ``make flow-route-picture``
+draws the routed block.
 
 
 Checks

@@ -16,11 +16,10 @@ FLOW_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DESIGN_JSON=$(FLOW_DESIGN_JSON) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS) \
   VERILOG_TOP_PARAMS='LANES $(FLOW_LANES)' \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # Run ORFS steps one after another, also under make -j, since each needs the one before
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) NUM_CORES=$(FLOW_THREADS)
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 FLOW_RTL = $(shell flow/design_files.py $(FLOW_DESIGN_JSON))
@@ -31,12 +30,13 @@ FLOORPLAN_INPUTS = flow/synth.mk flow/config.mk flow/setup.tcl flow/floorplan.tc
   flow/pins.tcl flow/pdn.tcl constraints/func.sdc
 GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = flow/config.mk flow/place.tcl
-CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl constraints/func.sdc
+CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.tcl
 FINAL_INPUTS = flow/config.mk
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
+.PHONY: flow-stage-timing flow-route-picture
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -97,8 +97,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/cts.done
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
-	@echo "flow: final views"
-	$(ORFS) do-finish
+	@echo "flow: final views and GDS"
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Checks run in CI
@@ -137,3 +137,17 @@ flow-picture: place
 	DB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_RESULTS)/3_place.def $(OPENROAD) scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
 	  -rd png_file=$(FLOW_REPORTS)/3_place.png
+
+# Timing at both corners and cell counts of a stage's database, with its own kind of parasitics
+FLOW_STAGE ?= 4_cts
+FLOW_PARASITICS ?= placement
+flow-stage-timing:
+	@echo "flow: timing of $(FLOW_STAGE) with $(FLOW_PARASITICS) parasitics"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl STAGE=$(FLOW_STAGE) PARASITICS=$(FLOW_PARASITICS) \
+	  RUN_LOG_NAME_STEM=stage_timing_$(FLOW_STAGE)
+
+# Picture of the routed design, drawn by KLayout
+flow-route-picture: final
+	@echo "flow: layout picture of the routed design"
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	  -rd png_file=$(FLOW_REPORTS)/6_final.png

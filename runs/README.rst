@@ -2,13 +2,18 @@ Runs
 ====
 
 Each run below decided something, and has a record of its own. Timing is
-at the slow corner with the functional SDC (5% derates, 10% on the macros,
-40 ps setup and 5 ps hold uncertainty), ideal clocks and placement
-parasitics, after ``repair_design`` and before any timing repair. The macros'
-Liberty is typical only, so every figure that rests on it is an estimate.
-Area is the cell, tap and macro area that ORFS reports after detailed
-placement, with its share of the L in brackets. Overflow is the global
-placer's routing congestion estimate, because no run has been routed yet.
+with the functional SDC (5% derates, 10% on the macros, 40 ps setup and
+5 ps hold uncertainty). Up to detailed placement it is at the slow corner
+with ideal clocks and placement parasitics, after ``repair_design`` and
+before any timing repair. From the clock tree on it is after the stage's
+repair, with the built tree, and hold is given at the slow and the fast
+corner (SS / FF). The clock tree's rows use placement parasitics with the
+clock wires on M5, and the routed row the parasitics extracted from the
+routing. The macros' Liberty is typical only, so every figure that rests
+on it is an estimate. Area is the cell, tap and macro area that ORFS
+reports, with its share of the L in brackets. Overflow is the global
+placer's congestion estimate up to placement, and the global router's
+overflow after it. DRC is the detailed router's count of violations.
 
 .. table:: Runs
 
@@ -21,6 +26,8 @@ placer's routing congestion estimate, because no run has been routed yet.
    `check-faults`_  2026-12-20  Checks only     n/a       n/a       n/a        n/a       n/a  n/a
    `place-second`_  2026-12-20  Detailed place  -181      -2.00     15.8       1.20      n/a  24,451 (54.0%)
    `place-third`_   2026-12-20  Detailed place  -20       -0.05     21.8       1.23      n/a  24,453 (54.0%)
+   `cts-first`_     2026-12-20  Clock tree      -615      n/a       failed     n/a       n/a  n/a
+   `cts-second`_    2026-12-20  Clock tree      -10.4     -0.31     5.6/-94.1  n/a       n/a  25,417 (56.1%)
    ===============  ==========  ==============  ========  ========  =========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -29,3 +36,5 @@ placer's routing congestion estimate, because no run has been routed yet.
 .. _check-faults: check-faults.rst
 .. _place-second: place-second.rst
 .. _place-third: place-third.rst
+.. _cts-first: cts-first.rst
+.. _cts-second: cts-second.rst

@@ -48,4 +48,4 @@ cells light blue and pins red.
 
 Not checked: timing with a clock tree, at the fast corner and in scan
 shift, routing, and the drop with the bump map as sources. The clock tree
-step ran into its hook and is recorded with the flow's next run.
+that followed is recorded in :doc:`cts-first`.

@@ -28,7 +28,7 @@ The cell count counts buffers and the four flops of the reset
 synchronizers. Scan, port buffers and placement repair add about 4,000
 cells before the clock tree (see :doc:`place-second`), so the placed count
 at ``LANES = 2`` lands near the plan's 50,000 once the tree and the timing
-repair are in. One or three lanes was not synthesized.
+repair are in. The other lane counts are compared in :doc:`lanes`.
 
 Synthesis takes about 3 minutes 20 seconds, most of it in ABC.
 

@@ -469,18 +469,25 @@ grids, an L of 45,276 um2 and 52.8% starting utilization. The core is the L
 set in by 2.16 um, so that the rails at the die's edge and along the notch
 reach the grid.
 
-.. table:: Regions
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 62 20
 
-   ===================  ==================================================================  ============
-   Region               Contents                                                            Macro area
-   ===================  ==================================================================  ============
-   Northwest quarter    Constant banks flush with the north edge, microcode banks beside
-                        them, sequencer, decode, state port near its pins, AXI registers   5,618 um2
-   Southwest quarter    Vertex port at its pins, four input buffers in two facing columns,
-                        register-file copies on their east side                            6,926 um2
-   Southeast quarter    Both lanes, the SFU, clip and pack, four output buffers in two
-                        facing columns below the notch edge, output port                   6,224 um2
-   ===================  ==================================================================  ============
+   * - Region
+     - Contents
+     - Macro area
+   * - Northwest quarter
+     - Constant banks flush with the north edge, microcode banks beside them,
+       sequencer, decode, state port near its pins, AXI registers
+     - 5,618 um2
+   * - Southwest quarter
+     - Vertex port at its pins, four input buffers in two facing columns,
+       register-file copies on their east side
+     - 6,926 um2
+   * - Southeast quarter
+     - Both lanes, the SFU, clip and pack, four output buffers in two facing
+       columns below the notch edge, output port
+     - 6,224 um2
 
 Data flows west to east through the south leg. The 256-bit buses end at the
 buffers near their own pins, so only 32-bit operands and 256-bit records

@@ -93,10 +93,6 @@ proc is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
 
-proc is_macro {iterm} {
-  return [[[$iterm getInst] getMaster] isBlock]
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }

@@ -138,13 +138,15 @@ flow-picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
 	  -rd png_file=$(FLOW_REPORTS)/3_place.png
 
-# Timing at both corners and cell counts of a stage's database, with its own kind of parasitics
+# Timing and cell counts of a stage's database, with its own kind of parasitics. Both corners
+# are loaded together as in the flow's repair, unless FLOW_CORNERS names one.
 FLOW_STAGE ?= 4_cts
 FLOW_PARASITICS ?= placement
+FLOW_CORNERS ?= slow fast
 flow-stage-timing:
-	@echo "flow: timing of $(FLOW_STAGE) with $(FLOW_PARASITICS) parasitics"
+	@echo "flow: timing of $(FLOW_STAGE) with $(FLOW_PARASITICS) parasitics at $(FLOW_CORNERS)"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl STAGE=$(FLOW_STAGE) PARASITICS=$(FLOW_PARASITICS) \
-	  RUN_LOG_NAME_STEM=stage_timing_$(FLOW_STAGE)
+	  CORNERS='$(FLOW_CORNERS)' RUN_LOG_NAME_STEM=stage_timing_$(FLOW_STAGE)
 
 # Picture of the routed design, drawn by KLayout
 flow-route-picture: final

@@ -11,7 +11,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 set parasitics $::env(PARASITICS)
 puts "timing: $::env(STAGE) with $parasitics parasitics"
 if {$parasitics eq "spef"} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE).spef
   }
 } elseif {$parasitics eq "global_route"} {
@@ -24,7 +24,7 @@ if {$parasitics eq "spef"} {
 }
 
 # Report slack at each corner, in ps
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
   set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]

@@ -93,7 +93,10 @@ twice.
 
 The figures below come from ``make flow-stage-timing FLOW_STAGE=4_cts``
 (placement parasitics, clock wires on M5), except the first column's,
-which come from :doc:`cts-first`. Hold buffers are counted by name in the
+which come from :doc:`cts-first`. The row "FF alone" is from a session
+with the fast corner only (``FLOW_CORNERS=fast``), which meets hold by
+the margin, and so shows that every fast-corner miss above is the false
+kind. With the slow corner alone, setup is -10.0 ps (TNS -0.28 ns). Hold buffers are counted by name in the
 database, since RSZ's own count in the second run read 1.
 
 .. table:: Clock tree runs
@@ -112,6 +115,7 @@ database, since RSZ's own count in the second run read 1.
    Setup WNS / TNS, SS (ps / ns)          failed           -2.9 / -0.02     -10.4 / -0.31
    Hold worst, SS (ps)                    failed           5.5              5.6
    Hold worst / TNS, FF (ps / ns)         failed           -150.7 / -8.56   -94.1 / -3.48
+   Hold worst, FF alone (ps)              failed           not run          5.0
    Hold buffers                           10,514 (stop)    4,849            4,149
    Cells (without taps)                   n/a              51,830           51,126
    Design area (um2)                      n/a              25,469           25,417

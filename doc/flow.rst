@@ -385,6 +385,11 @@ the platform leaves out. ``make final`` writes ``6_final.odb``, the final
 reports and the GDS (``6_final.gds``), and ``make flow-route-picture``
 draws the routed block.
 
+On 8 threads the clock tree step took 7 minutes, global routing with its
+repair 15 minutes, and the detailed router's pin access and first pass
+28 minutes and 19.5 GB, after which it had 14,497 violations. The second
+pass took 27 minutes and left 1,874, and later passes are shorter.
+
 
 Checks
 ------

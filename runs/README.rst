@@ -2,18 +2,20 @@ Runs
 ====
 
 Each run below decided something, and has a record of its own. Timing is
-with the functional SDC (5% derates, 10% on the macros, 40 ps setup and
-5 ps hold uncertainty). Up to detailed placement it is at the slow corner
+with the functional SDC (5% derates, 10% on the macros, 40 ps setup and 5
+ps hold uncertainty). Up to detailed placement it is at the slow corner
 with ideal clocks and placement parasitics, after ``repair_design`` and
 before any timing repair. From the clock tree on it is after the stage's
 repair, with the built tree, in a session with one corner, as sign-off
-times it, and hold is given at the slow and the fast corner (SS / FF). The clock tree's rows use placement parasitics with the
-clock wires on M5, and the routed row the parasitics extracted from the
-routing. The macros' Liberty is typical only, so every figure that rests
-on it is an estimate. Area is the cell, tap and macro area that ORFS
-reports, with its share of the L in brackets. Overflow is the global
-placer's congestion estimate up to placement, and the global router's
-overflow after it. DRC is the detailed router's count of violations.
+times it, and hold is given at the slow and the fast corner (SS / FF). The
+clock tree's rows use placement parasitics with the clock wires on M5. The
+global route's row gives the figures of the repair in that step, which has
+both corners in one session. The macros' Liberty is typical only, so every
+figure that rests on it is an estimate. Area is the cell, tap and macro
+area that ORFS reports, with its share of the L in brackets. Overflow is
+the global placer's congestion estimate up to placement, and the global
+router's overflow after it. DRC is the detailed router's count of
+violations.
 
 .. table:: Runs
 
@@ -28,6 +30,7 @@ overflow after it. DRC is the detailed router's count of violations.
    `place-third`_   2026-12-20  Detailed place  -20       -0.05     21.8       1.23      n/a  24,453 (54.0%)
    `cts-first`_     2026-12-20  Clock tree      -615      n/a       failed     n/a       n/a  n/a
    `cts-second`_    2026-12-20  Clock tree      -10.0     -0.28     5.6/5.0    n/a       n/a  25,417 (56.1%)
+   `route-first`_   2026-12-20  Global route    +0.2      0.00      n/a        0         n/a  25,459 (56.2%)
    ===============  ==========  ==============  ========  ========  =========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -38,3 +41,4 @@ overflow after it. DRC is the detailed router's count of violations.
 .. _place-third: place-third.rst
 .. _cts-first: cts-first.rst
 .. _cts-second: cts-second.rst
+.. _route-first: route-first.rst

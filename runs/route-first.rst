@@ -43,18 +43,19 @@ minutes and 19.5 GB, after which the router reported::
    Total wire length = 454782 um.
    Total number of vias = 532389.
 
-The second pass took 27 minutes and left 1,874 violations. When this
-record was written the third pass stood at 1,381 at 90% of its work,
-and the router was still running.
+The second pass took 27 minutes and left 1,874 violations. The run was
+ended during the third pass, at 1,381 violations with 90% of that pass
+done, because the working session closed. The router was converging, so
+the next run starts detailed routing again from the global route's
+database (``5_1_grt.odb``).
 
 Final views
 -----------
 
-Fill cells, the final report with extraction, and the GDS follow the
-detailed routing in the same run without a stop, and had not started when
-this record was written. Not checked therefore: the router's final
-violation count, timing with extracted parasitics at both corners, the
-GDS with its vias and pins, and sign-off's timing and layout groups.
+Fill cells, the final report with extraction and the GDS were not reached.
+Not checked therefore: the router's final violation count, timing with
+extracted parasitics at both corners, the GDS with its vias and pins, and
+sign-off's timing and layout groups.
 
 .. table:: Routing, by stage
 

@@ -126,7 +126,7 @@ flow-bumps: floorplan
 	DB=$(FLOW_RESULTS)/2_floorplan.odb OUT=signoff/medellin_ge.bumps.toml \
 	  $(OPENROAD) -log $(FLOW_LOGS)/bump_sources.log scripts/bump_sources.tcl
 
-# Placed timing by unit, for the RTL's owners
+# Placed timing, grouped by unit
 flow-timing: place
 	DB=$(FLOW_RESULTS)/3_place.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) -log $(FLOW_LOGS)/place_timing.log scripts/place_timing.tcl

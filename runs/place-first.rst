@@ -34,8 +34,8 @@ drives the 32 mask bits of its lane in all three copies, 96 pins::
 tree. Later timing repair would rebuffer it, but the plan fixes long paths
 in the RTL: the merged write bit is known a cycle ahead, so it can be
 registered once for each copy and lane (six flops, 32 pins each) next to
-the register files. The path is handed to the register-file and sequencer
-owners. No other path fails.
+the register files. That change belongs in the register file and the
+sequencer. No other path fails.
 
 Other findings
 --------------

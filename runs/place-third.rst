@@ -19,9 +19,8 @@ capacitance limit. The six failing endpoints run from the sequencer's
 record fields (``u_sequencer.stage_record``) in the northwest quarter to the
 clip and pack registers of lane 0 in the southeast, the path that missed by
 3.8 ps for lane 1 in the run before. It is within the target of 5% of the
-period (-62 ps), and is handed to the sequencer's owner as the next path to
-shorten, for example by a register stage on the record fields nearer the
-lanes.
+period (-62 ps), and is the next path to shorten in the sequencer, for
+example by a register stage on the record fields nearer the lanes.
 
 The design has 46,253 placed cells (5,285 flops, 6,807 buffers), 5,458 taps
 and 17 macros, 24,711 um2 without the taps, 54.6% of the L. The global

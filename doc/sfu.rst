@@ -233,7 +233,11 @@ Error bounds
    exp2                         2 ulp              0.847 ulp               -1.9103e-5 (0xb7a04020)
    ===========================  =================  ======================  ==========================
 
-The error is measured on ``model/sfu.py`` against Python's double-precision
+The figures come from ``make sfu-bounds`` (``scripts/sfu_error_bounds.py``,
+about 11 minutes on 8 processes), which fails when a bound is exceeded or a
+sign, zero or infinity is wrong. ``SFU_BOUNDS_MODE=quick`` samples the same
+ranges in a few seconds. The error is measured on ``model/sfu.py`` against
+Python's double-precision
 ``math.sqrt``, ``math.log2`` and ``2.0 ** x``, whose own error is below 10^-8
 of a binary32 ulp. An ulp is that of the exact result's binade. The rsqrt
 result of ``x`` and of ``4x`` differ only in the exponent, so the run covers

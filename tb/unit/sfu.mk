@@ -5,7 +5,7 @@ SFU_SOURCES := rtl/ge_pkg.sv rtl/ge_sfu_table.sv rtl/ge_sfu_prepare.sv rtl/ge_sf
 SFU_VECTORS := tests/cases/sfu_vectors.hex
 SFU_LANES   := 1 2 3
 
-.PHONY: unit-sfu sfu-tables sfu-vectors
+.PHONY: unit-sfu sfu-tables sfu-vectors sfu-bounds
 
 # Regenerate the committed ROM and vectors
 sfu-tables:
@@ -24,3 +24,8 @@ unit-sfu: $(SFU_VECTORS)
 	    || { cat $(SFU_BUILD)/lanes$$lanes.build.log; exit 1; }; \
 	  $(SFU_BUILD)/lanes$$lanes/ge_sfu_tb +vectors=$(SFU_VECTORS); \
 	done
+
+# Measure the reference model's error bounds over the ranges that decide them
+SFU_BOUNDS_MODE ?= rsqrt,log2,exp2
+sfu-bounds:
+	WORKERS=8 python3 scripts/sfu_error_bounds.py $(SFU_BOUNDS_MODE)

@@ -123,7 +123,12 @@ database, since RSZ's own count in the second run read 1.
    =====================================  ===============  ===============  ===============
 
 The second run's database (``4_cts.odb``) went on to routing
-(:doc:`route-first`).
+(:doc:`route-first`). That run used the ORFS steps on a copy of the flow's
+databases. ``make cts`` from the committed files (7fc19e9, 8 threads)
+repeated it through the flow's own stages and gave the same figures::
+
+   clock: balanced registers 5285, arrival 411.7 to 493.4 ps, mean 463.6, spread 81.7
+   clock: balanced macro clock pins 20, lead 14.5 to 89.4 ps, mean 59.9
 
 Open points
 -----------

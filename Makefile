@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF := signoff run signoff/medellin_ge.toml
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: all ci ci-units ci-signoff signoff
+.PHONY: all ci ci-units ci-signoff ci-coverage signoff
 all: ci
 
 -include tb/unit/fma.mk
@@ -23,9 +23,14 @@ ci-signoff:
 	@echo "ci: signoff --only $(CI_CHECKS)"
 	$(SIGNOFF) --only $(CI_CHECKS) --out build/ci-signoff
 
-# Everything that CI runs: the sign-off checks beside the flow
-ci: ci-units
-	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+# Coverage of the RTL by the testbench's runs, in a folder of its own so that it runs beside them
+ci-coverage:
+	@echo "ci: signoff --only coverage"
+	$(SIGNOFF) --only coverage --out build/ci-coverage
+
+# Everything that CI runs, side by side
+ci:
+	$(MAKE) --no-print-directory -j4 ci-units ci-signoff ci-coverage ci-flow
 
 # Whole sign-off: the layout to GDS, the sign-off command and the project's own checks
 signoff: final

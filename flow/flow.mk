@@ -36,7 +36,7 @@ FINAL_INPUTS = flow/config.mk
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
-.PHONY: flow-stage-timing flow-route-picture
+.PHONY: flow-stage-timing flow-route-picture flow-margin-timing
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -153,3 +153,15 @@ flow-route-picture: final
 	@echo "flow: layout picture of the routed design"
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
 	  -rd png_file=$(FLOW_REPORTS)/6_final.png
+
+# Timing of a stage with the ECO's margins, one corner a session: 10 ps of hold uncertainty and a
+# 125 ps transition limit, with the hold buffers' share of the cell area
+FLOW_MARGIN_STAGE ?= 6_final
+FLOW_MARGIN_CORNER ?= fast
+FLOW_MARGIN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FLOW_MARGIN_PARASITICS ?= spef
+flow-margin-timing:
+	@echo "flow: timing of $(FLOW_MARGIN_STAGE) at $(FLOW_MARGIN_CORNER) with the ECO's margins"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_margin_timing.tcl STAGE=$(FLOW_MARGIN_STAGE) \
+	  PARASITICS=$(FLOW_MARGIN_PARASITICS) SPEF_FILE=$(abspath $(FLOW_MARGIN_SPEF)) CORNERS='$(FLOW_MARGIN_CORNER)' \
+	  HOLD_UNCERTAINTY_PS=10 MAX_TRANSITION_PS=125 RUN_LOG_NAME_STEM=margins_$(FLOW_MARGIN_STAGE)_$(FLOW_MARGIN_CORNER)

@@ -45,7 +45,9 @@ the constraints, the flow settings or its hook scripts. ``flow/flow.mk``
 keeps a hash of each stage's inputs in ``build/flow/stamps/`` and touches the
 file only when the hash changes, so a fresh checkout does not rebuild a
 stage whose inputs are unchanged. A stage also runs again after any earlier
-stage was rerun. To force a full run, remove the stamps folder.
+stage was rerun. Synthesis hashes the RTL files that ``design.json`` lists,
+in their order, and not ``design.json`` itself, so a change to the bench's
+runs leaves the layout alone. To force a full run, remove the stamps folder.
 
 These variables can be set on the command line:
 

@@ -24,8 +24,9 @@ OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 FLOW_RTL = $(shell flow/design_files.py $(FLOW_DESIGN_JSON))
 
-# Stage inputs, hashed by content
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DESIGN_JSON) flow/synth.mk flow/design_files.py constraints/func.sdc
+# Stage inputs, hashed by content. Synthesis takes the RTL files that design.json lists, in their
+# order, but not the file itself, whose bench settings don't reach the layout.
+SYNTH_INPUTS = $(FLOW_RTL) flow/synth.mk flow/design_files.py constraints/func.sdc
 FLOORPLAN_INPUTS = flow/synth.mk flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pdn.tcl constraints/func.sdc
 GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl

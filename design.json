@@ -61,6 +61,7 @@
       "+test=commits +seed=15",
       "+test=conflict +seed=16",
       "+test=same_edge +seed=17",
+      "+test=draw_gaps +seed=21",
       "+test=core_reset +seed=18",
       "+test=axi_reset +seed=19",
       "+test=axi +seed=20"

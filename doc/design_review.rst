@@ -5,6 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and reported
 the faults that they could show. The table keeps every finding with its fix
 and the test or run that covers it. A cover marked *planned* has not run yet.
+Rows R16 to R20 come from a second reading of the plan and the requirements,
+made without running anything. Each of their cases was then built as a test
+and run on the RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -56,14 +59,15 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        strides 1 to 4.
      - Bench run ``strides``: strides 2, 3 and 4, each with a draw of over
        512 vertices and odd tails. Passes (a3ea1b5). Only the stride-1
-       workload prints the throughput figure (15.91).
+       workload prints the throughput figure (16.00, measured as R20
+       describes, uncommitted).
    * - R5
      - Passing color through took a 17th input-buffer read per vertex.
      - Medium
      - The emit takes its element from the beat that the same word reads.
-     - Bench run ``workload`` with color in the position's beat (15.91
-       cycles per vertex per lane), and the ``arith`` and ``lighting`` cases,
-       which emit from other beats. Pass (a3ea1b5).
+     - Bench run ``workload`` with color in the position's beat (16.00
+       cycles per vertex per lane, uncommitted), and the ``arith`` and
+       ``lighting`` cases, which emit from other beats. Pass (a3ea1b5).
    * - R6
      - A commit for draw N+2 that arrived while draw N was in the lanes was
        applied to draw N+1.
@@ -154,3 +158,68 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
        active work first, as R3 describes.
      - Every bench case ends its last draw with no further input and waits
        for every record and ``out_last``. Passes (a3ea1b5).
+   * - R16
+     - A draw of 256 vertices at stride 1 pauses after its first batch of
+       128, the lanes drain it, and the commit for the next draw arrives. The
+       plan swapped the banks at once whenever no batch was in flight, so the
+       second half of the draw would have read the next draw's constants.
+     - High
+     - A commit swaps at once only when the port is between draws (its last
+       accepted beat carried ``vtx_last``) and no batch is waiting or in
+       process. A pause inside a draw is not between draws. The RTL already
+       worked so, and the specification now says it in words.
+     - Bench run ``draw_gaps``: case ``draw_gap`` with the lanes drained
+       before the commit, then with gaps, against the model. Passes
+       (uncommitted). Fails on a copy of the RTL whose immediate swap
+       ignores the draw boundary.
+   * - R17
+     - With waits that freeze the pipeline, a commit offered right after a
+       draw's last beat waits for that draw's last batch, which never
+       finishes without another draw. A source that sends state before more
+       vertices then stalls for good.
+     - Medium
+     - Flush iterations finish the last batch (R15), and the commit then
+       swaps at once because the port is between draws.
+     - Bench run ``draw_gaps``: a full and a short batch with a commit right
+       behind the last beat and no further vertex beat. ``st_ready`` rises,
+       every record and ``out_last`` come with the old constant, and the
+       next draw reads the new one. Passes (uncommitted). Every replay also
+       ends its last draw with no further input (R15).
+   * - R18
+     - The plan says that the AXI port also waits while the core domain is in
+       reset. That contradicts R8, and a status read during a long core reset
+       would hang the bus.
+     - Medium
+     - The specification keeps R8's rule alone. Core registers and the
+       microcode answer SLVERR at once, and ``ID`` and ``AXI_STATUS`` answer
+       OKAY.
+     - Bench run ``core_reset``: every register class read and written
+       during the reset, each core access answered within 8 bus cycles,
+       ``ID`` OKAY and ``CONFIG`` SLVERR. Passes (uncommitted).
+   * - R19
+     - A flip-flop with a synchronous reset behind a valid-driven clock gate
+       is not reset while its gate is closed. A core reset while the packer
+       holds part of a record and no word is active would pass that part on
+       to the next record.
+     - High
+     - While the core reset is asserted, every unit gate is open or has no
+       flip-flop with a reset behind it. The record's written bits run on the
+       ungated clock, and the reset holds the SFU gate open. The RTL already
+       met this, and the specification states the rule.
+     - Bench run ``core_reset``: a reset in a run of 122 words with no active
+       lane, after both slots of every lane are partly written, then exact
+       records and a ``lighting`` replay against the model. Passes
+       (uncommitted). Fails on a copy of the RTL whose written bits sit
+       behind the record gate.
+   * - R20
+     - The plan timed throughput from the first output beat to the last. The
+       filling of the pipeline and the short last batch of the workload gave
+       27 cycles of slack, so a design that lost six cycles at every batch
+       boundary (16.09 cycles per vertex in steady state) still read 15.99.
+     - Medium
+     - The figure runs from the first record of the first batch to the first
+       record of the last full batch, divided by the vertices per lane of the
+       full batches between them.
+     - Bench run ``workload``: 16.00 (3,072 cycles over 192 vertices per
+       lane, 1,024 cycles for each of three full batches) against the limit
+       of 16.0. Passes (uncommitted).

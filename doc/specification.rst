@@ -330,7 +330,9 @@ commit applies to the draw that this vertex beat starts. The banks swap before
 the first batch of that draw issues. A commit that no draw has claimed yet is
 applied at once instead when the port is between draws (its last accepted beat
 carried ``vtx_last``, or none has come since reset) and no batch is waiting or
-in process. The outcome
+in process. A pause inside a draw is not between draws, even when the lanes
+have finished every batch received so far, so a commit offered there waits
+for the next draw. The outcome
 therefore follows the order of transfers at the ports, never the lanes'
 progress.
 
@@ -375,7 +377,13 @@ leaves the other idle and consistent.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its
-own domain. Every other flip-flop has a synchronous reset or none. Every ready
+own domain. Every other flip-flop has a synchronous reset or none. A
+flip-flop behind a closed clock gate sees no edge, so it is not reset.
+Therefore, while the synchronized core reset is asserted, every clock gate of
+a core-domain unit is either open or has no flip-flop with a reset behind it.
+In this design only the SFU's gate has such flip-flops, and the core reset
+holds it open. The AXI domain's flip-flops are reset on ``axi_clk`` edges, so
+``axi_clk_en`` must keep toggling while ``axi_rst_n`` is low. Every ready
 and valid output is gated by its domain's synchronized reset, so no handshake
 completes on the edge at which a reset is asserted, nor while it is held. A transfer
 offered in the first cycle after a reset is released waits until the port's
@@ -417,11 +425,14 @@ cycle is lost to the 6-cycle latency. The color in the position's beat passes
 through by an emit, and the clip codes come from the clip tester, so the body
 is 32 words for two vertices per lane.
 
-The figure ``lane_cycles_per_vertex`` is measured on a draw of at least 512
-vertices with ``out_ready`` held high and a new vertex beat offered in every
-cycle, as the number of ``clk`` cycles between the edge that takes the first
-output beat and the edge that takes the last, divided by the number of
-vertices per lane. The specification's limit is 16.0.
+The figure ``lane_cycles_per_vertex`` is measured on one draw of at least
+512 vertices with ``out_ready`` held high and a new vertex beat offered in
+every cycle. It counts the ``clk`` cycles from the edge that takes the first
+output beat of the draw's first batch to the edge that takes the first output
+beat of its last full batch, and divides them by the vertices per lane of the
+batches before that last full one. The figure therefore includes every cycle spent
+at batch boundaries, and leaves out the filling of the pipeline and the short
+last batch. The specification's limit is 16.0.
 
 
 Memories

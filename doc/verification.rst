@@ -130,6 +130,7 @@ fixed seed, runs the model, and writes the case files to ``tests/cases/``.
    forwarding  forwarding  1       23, 6                  29      0x10000  Lane-masked forwarding
    conflict    conflict    1       5, 2                   7       0x10300  WRITE_CONFLICT and SFU_OVERLAP
    commits     lighting    2       7, 150, 5, 9           171     0x10000  Commit order and partial commits
+   draw_gap    throughput  1       256, 21                277     0x10000  A commit offered between two batches of one draw
    specials    specials    1       21, 16, 11             48      0x10000  Special values
    arith       arith       4       64, 37, 96, 1, 57, 45  300     0x10000  Rounding, sticky bits and limits of the multiply-add,
                                                                            SFU operands, loop body across word 1023
@@ -141,7 +142,9 @@ after its first beat, so that it applies to the fourth draw while the second
 draw is still in the lanes. The fourth draw therefore reads the new matrix
 and the light rows of the first commit. In ``specials``, each draw has its
 own commit, with a matrix that produces overflow, invalid products,
-cancellation or a NaN.
+cancellation or a NaN. In ``draw_gap``, the commit for the second draw is
+offered after the first 128 beats of the first draw, which fill exactly one
+batch. The first draw's second batch must still read the first matrix.
 
 In ``arith``, every lane gets its own operand lists, and each draw commits its
 own constants. The multiply-add operands are these:
@@ -259,6 +262,11 @@ next case.
                                       left, and then for up to three loop bodies more, so the
                                       sequencer runs out of work at a batch boundary.
                                       ``out_ready`` is held high
+   Drains before state beats          Every state beat waits until the records of all closed
+                                      batches have left, and then for three loop bodies more.
+                                      After a ``st_last`` beat the next vertex beat waits three
+                                      loop bodies. Vertex beats are otherwise steady and
+                                      ``out_ready`` is held high
    =================================  ==========================================================
 
 Checks in every run
@@ -299,7 +307,8 @@ finished after 100,000 cycles.
    ========================  ============  ============================================================================
    Run                       Review        Content
    ========================  ============  ============================================================================
-   ``+test=workload``        R4, R5, R9    ``workload`` case, steady. Prints the throughput figure
+   ``+test=workload``        R4, R5, R9,   ``workload`` case, steady. Prints the throughput figure
+                             R20
    ``+test=strides``         R4            ``strides2``, ``strides3`` and ``strides4`` with gaps
    ``+test=lighting``        R3, R9        ``lighting`` with gaps, then with waits before batches close. The
                                            conflict and overlap bits must stay clear
@@ -313,8 +322,14 @@ finished after 100,000 cycles.
                                            the previous draw in the lanes and once idle, then one edge after it (the
                                            commit waits for the next draw, and a further state beat waits for that
                                            swap), then one edge before it
-   ``+test=core_reset``      R7, R8        ``rst_n`` in mid-traffic of ``lighting`` in a cycle with an output record
-                                           offered, every register class read and written during the reset, the
+   ``+test=draw_gaps``       R15 to R17    ``draw_gap`` with drains before state beats, so that the commit meets idle
+                                           lanes inside a draw, then with gaps. Then a draw of a full and a short
+                                           batch with a commit right behind its last beat and no vertex beat after
+                                           it: ``st_ready`` must rise again without a further vertex beat, every
+                                           record and ``out_last`` must come, and the records read the old
+                                           constant. A further draw reads the new constant
+   ``+test=core_reset``      R7, R8, R18,  ``rst_n`` in mid-traffic of ``lighting`` in a cycle with an output record
+                             R19           offered, every register class read and written during the reset, the
                                            reset values after it, microcode writes at 12 phases around the assertion
                                            and ``LOOP_START`` writes at 7 phases around the release (the response
                                            must agree with the outcome), a vertex beat, a state beat and an AXI4-Lite
@@ -322,7 +337,10 @@ finished after 100,000 cycles.
                                            is busy and drops overlapping words, with a draw of SFU words started at
                                            once after it (sticky bits clear, exact results). A core reset while a
                                            commit waits for its draw (``st_ready`` rises, bank 0 is active with the
-                                           rows written before the reset). Then a full ``lighting`` replay
+                                           rows written before the reset). A core reset in a run of 122 words with
+                                           no active lane, after the records of both slots in every lane have been
+                                           partly written. The following records must hold only their own
+                                           writes. Then a full ``lighting`` replay
    ``+test=axi_reset``       R7            Three ``axi_rst_n`` pulses while ``skinning`` runs and background accesses
                                            are in flight. ``ID`` is read from the first bus cycle after each release,
                                            and an IRQ_ENABLE write cut by the reset must be whole or absent
@@ -337,9 +355,9 @@ finished after 100,000 cycles.
                                            written value), and ``STRIDE`` written with partial strobes
    ========================  ============  ============================================================================
 
-During a core reset, the specification does not say whether ``ID`` and
-``CONFIG`` are registers of the AXI domain. The testbench accepts either OKAY
-with the register's value or SLVERR with 0 for these two.
+During a core reset, ``ID`` must answer OKAY with its value, because it is
+in the AXI domain, and ``CONFIG`` SLVERR at once, like every other core
+register.
 
 The interface does not say whether a write counts as offered when only its
 address or only its data has been offered. The testbench expects such a write
@@ -352,16 +370,22 @@ You run the testbench through sign-off, from the project's root::
 
    signoff run signoff/medellin_ge.toml --only design,bench
 
-The build takes about eight minutes, and the eleven runs together take about
-one second of processor time for about 100,000 simulated cycles. The log of
+The build takes about eight minutes, and the twelve runs together take about
+one second of processor time for about 112,000 simulated cycles. The log of
 each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
 the reason until the design passes it.
 
-The workload prints ``FIGURE lane_cycles_per_vertex``. It is the number of
-cycles between the edge that takes the draw's first record and the edge that
-takes its last record, divided by the vertices per lane (576 / ``LANES``).
+The workload prints ``FIGURE lane_cycles_per_vertex`` as the specification
+defines it. At ``LANES = 2`` the 576 vertices make four full batches of 128
+and a short one of 64. The figure is the number of cycles from the edge that
+takes record 0 to the edge that takes record 384, the first of the fourth
+batch, divided by the 192 vertices per lane of the first three batches. The
+run also prints the cycles of each full batch, so that a cost at the batch
+boundary shows by itself. An earlier form, from the first record to the last
+divided by 288, let a boundary cost hide behind the fill of the pipeline and
+the short last batch.
 
 The mutant check runs with ``--only mutants``. Three kinds of mutant change
 nothing that the ports can show, so no run catches them:
@@ -465,7 +489,10 @@ known value on every ready and valid output, ``out_last``, ``irq``,
 class, replays the ``commits`` case (a matrix-only commit between full ones,
 design review R2) and compares its 171 records with the case, then resets
 the core domain alone and the AXI domain alone and reads the registers again.
-It takes under a minute.
+It takes under a minute. Its later core reset comes after the case has
+finished, when no record is partly written, so it can't show a flip-flop that
+a reset misses behind a closed clock gate. The ``core_reset`` run of the
+testbench covers that case (design review R19).
 
 The RTL compiles in Icarus 13.0 as it is. Icarus prints ``sorry: constant
 selects in always_* processes are not fully supported`` for

@@ -228,6 +228,27 @@ def case_commits(lanes):
     return case
 
 
+def case_draw_gap(lanes):
+    rng = random.Random(1700)
+    program = programs.throughput(lanes)
+    batch = QUOTA[1] * lanes
+    case = Case("draw_gap", program, 400,
+                "throughput program, stride 1: a draw of %d vertices with a commit offered "
+                "after its first batch, then a draw of 21 vertices that the commit applies to"
+                % (2 * batch))
+    first = matrix_rows(random_matrix(rng), 0)
+    second = matrix_rows(random_matrix(rng), 0)
+    case.commit(first)
+
+    # Offer the commit between the first and second batch of the long draw
+    long_draw = case.draw_beats(transform_vertices(rng, 2 * batch, 1, 0))
+    case.transfers.extend(long_draw[:batch])
+    case.commit(second)
+    case.transfers.extend(long_draw[batch:])
+    case.draw(transform_vertices(rng, 21, 1, 0))
+    return case
+
+
 def case_skinning(lanes):
     rng = random.Random(1400)
     case = Case("skinning", programs.skinning(lanes), 300,
@@ -729,6 +750,7 @@ def all_cases(lanes):
         case_forwarding(lanes),
         case_conflict(lanes),
         case_commits(lanes),
+        case_draw_gap(lanes),
         case_specials(lanes),
         case_arith(lanes),
     ]

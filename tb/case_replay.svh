@@ -168,10 +168,13 @@
     endcase
   endfunction
 
-  // Idle cycles before a state beat
+  // Idle cycles before a state beat, where -1 first waits for the records of closed batches
   function automatic int state_gap(input int traffic);
     int draw;
     draw = $urandom_range(99, 0);
+    if (traffic == DRAIN_BEFORE_STATE) begin
+      return -1;
+    end
     if (traffic == STEADY || traffic == WAITS_BEFORE_CLOSE) begin
       return 0;
     end
@@ -230,9 +233,14 @@
         end
       end
       if (!state_offered && state_permitted) begin
+
+        // Let the closed batches drain before a state beat, so that the commit meets an empty pipeline
+        if (state_wait < 0 && output_index >= closed_vertices) begin
+          state_wait = 3 * loop_length;
+        end
         if (state_wait > 0) begin
           state_wait--;
-        end else begin
+        end else if (state_wait == 0) begin
           state_offered = 1'b1;
         end
       end
@@ -268,6 +276,11 @@
         end
       end
       if (st_valid && st_ready) begin
+
+        // Hold the next vertex beat after a commit, so that a wrong swap has time to act
+        if (traffic == DRAIN_BEFORE_STATE && st_last && !vertex_offered) begin
+          vertex_wait = 3 * loop_length;
+        end
         state_taken++;
         state_offered = 1'b0;
         state_wait = state_gap(traffic);
@@ -305,7 +318,8 @@
     longint limit;
     string label;
     label = traffic == STEADY ? name : traffic == RANDOM ? {name, " with gaps"} :
-            traffic == SLOW_VERTICES ? {name, " with a slow vertex source"} : {name, " with waits before batches close"};
+            traffic == SLOW_VERTICES ? {name, " with a slow vertex source"} :
+            traffic == DRAIN_BEFORE_STATE ? {name, " with drains before state beats"} : {name, " with waits before batches close"};
     case_aborted = 1'b0;
     load_case(name, loaded);
     if (!loaded) begin
@@ -331,10 +345,10 @@
       expected_queue.push_back(case_output[index][256:0]);
     end
     write_register(ADDR_CTRL, 32'h1);
-    output_traffic = traffic == STEADY || traffic == WAITS_BEFORE_CLOSE ? STEADY : RANDOM;
+    output_traffic = traffic == STEADY || traffic == WAITS_BEFORE_CLOSE || traffic == DRAIN_BEFORE_STATE ? STEADY : RANDOM;
     started = cycle;
     limit = 400 * (longint'(case_meta[0]) + longint'(case_meta[2])) + 20000;
-    if (traffic == WAITS_BEFORE_CLOSE || traffic == SLOW_VERTICES) begin
+    if (traffic == WAITS_BEFORE_CLOSE || traffic == SLOW_VERTICES || traffic == DRAIN_BEFORE_STATE) begin
       limit += 1600 * longint'(case_meta[0]);
     end
     case_traffic = 1'b1;

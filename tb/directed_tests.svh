@@ -6,6 +6,8 @@
   localparam int SCRATCH_WORD = 880;
   localparam int POWER_START = 0;
   localparam int OVERLAP_START = 920;
+  localparam int PARTIAL_START = 400;
+  localparam int PARTIAL_WORDS = 128;
 
   // FP32 value of a small integer
   function automatic logic [31:0] float_of(input int value);
@@ -104,6 +106,47 @@
       word[62] = 1'b1;
     end
     return word;
+  endfunction
+
+  // Partial-record program: y, a packed byte and an emit early in the body, z and the retires at its end
+  function automatic logic [63:0] partial_program_word(input int offset);
+    logic [63:0] word;
+    word = '0;
+    word[14:13] = 2'd1;
+    word[22:21] = 2'd3;
+    word[30:29] = 2'd3;
+    word[50:48] = 3'b111;
+    word[53] = 1'b1;
+    if (offset < 2) begin
+      word[31] = offset[0];
+      word[56:54] = 3'd1;
+      word[58] = 1'b1;
+      word[61:59] = 3'd7;
+    end else if (offset < 4) begin
+      word[31] = offset[0];
+      word[56:54] = 3'd2;
+      word[57] = 1'b1;
+    end else if (offset >= PARTIAL_WORDS - 2) begin
+      word[31] = offset[0];
+      word[56:54] = 3'd2;
+      word[62] = 1'b1;
+    end else begin
+      word = '0;
+    end
+    return word;
+  endfunction
+
+  // Record of the partial-record program for a positive input x
+  function automatic logic [256:0] partial_record(input int x, input bit last);
+    logic [256:0] record;
+    record = '0;
+    record[1 * 32 +: 32] = float_of(x);
+    record[2 * 32 +: 32] = float_of(x);
+    record[4 * 32 +: 32] = 32'h00ff_0000;
+    record[5 * 32 +: 32] = 32'h0000_0028;
+    record[7 * 32 +: 32] = float_of(x);
+    record[256] = last;
+    return record;
   endfunction
 
   // Record of the power program for input x
@@ -305,15 +348,37 @@
 
   // Replay tests
   task automatic test_workload;
+    int quota;
+    int batch_records;
+    int full_batches;
+    int last_start;
+    int draws;
     real lane_cycles;
     replay_case("workload", STEADY);
-    if (output_index > 1) begin
-      lane_cycles = real'(last_record_cycle - first_record_cycle) / (real'(output_index) / real'(lanes));
-      progress($sformatf("%0d records from cycle %0d to %0d on %0d lanes", output_index, first_record_cycle,
-                         last_record_cycle, lanes));
-      $display("FIGURE lane_cycles_per_vertex %0.2f", lane_cycles);
+
+    // Time whole batches only, from the first record of the first batch to the first record of the last full one
+    quota = lane_quota(int'(case_meta[5]));
+    batch_records = lanes * quota;
+    full_batches = output_index / batch_records;
+    draws = 0;
+    for (int index = 0; index < int'(case_meta[2]); index++) begin
+      draws += int'(case_output[index][256]);
+    end
+    if (draws != 1 || output_index != int'(case_meta[2])) begin
+      fail($sformatf("the workload must be one draw that completes, it has %0d draws and %0d of %0d records", draws,
+                     output_index, case_meta[2]));
+    end else if (full_batches < 2) begin
+      fail($sformatf("the workload gives %0d full batches, at least 2 are needed to time one", full_batches));
     end else begin
-      fail("the workload gave no records to time");
+      last_start = (full_batches - 1) * batch_records;
+      lane_cycles = real'(record_cycles[last_start] - record_cycles[0]) / real'((full_batches - 1) * quota);
+      progress($sformatf("records 0 and %0d, the first of full batches 1 and %0d, at cycles %0d and %0d, %0d vertices per lane between",
+                         last_start, full_batches, record_cycles[0], record_cycles[last_start], (full_batches - 1) * quota));
+      for (int batch = 1; batch < full_batches; batch++) begin
+        progress($sformatf("full batch %0d: %0d cycles", batch,
+                           record_cycles[batch * batch_records] - record_cycles[(batch - 1) * batch_records]));
+      end
+      $display("FIGURE lane_cycles_per_vertex %0.2f", lane_cycles);
     end
   endtask
 
@@ -341,6 +406,52 @@
     replay_case("forwarding", RANDOM);
     replay_case("specials", RANDOM);
     replay_case("arith", RANDOM);
+  endtask
+
+  // A commit offered while the last batch of a draw is in the lanes and no vertex beat follows
+  task automatic commit_after_last_batch;
+    longint first_taken;
+    longint state_taken;
+    longint records_done;
+    int waited;
+    start_output_check("commit behind the last batch");
+    load_scale_program(SCALE_START);
+    write_register(ADDR_STRIDE, 32'd1);
+    write_register(ADDR_CTRL, 32'h1);
+    drive_point();
+    commit_constant(2);
+
+    // Send a full batch and a short last one, then the commit at once
+    scale_draw(lanes * 64 + 2, 2, 0, first_taken);
+    send_state(8'd0, constant_row(3), 1'b1, state_taken);
+
+    // Wait for the swap with no further vertex beat, then for every record and out_last
+    waited = 0;
+    while (!st_ready && waited < 20000) begin
+      drive_point();
+      waited++;
+    end
+    if (!st_ready) begin
+      fail("st_ready stays low with a commit behind a draw's last batch and no further vertex beat");
+    end
+    wait_for_records(20000, "commit behind the last batch");
+    records_done = cycle;
+    progress($sformatf("commit taken at cycle %0d, st_ready high again %0d cycles later, last record at cycle %0d",
+                       state_taken, waited, records_done));
+
+    // Check that the next draw reads the committed constant
+    scale_draw(5, 3, 0, first_taken);
+    wait_for_records(20000, "commit behind the last batch");
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_RUNNING, 32'h0, 200, "stop after the commit behind the last batch");
+    progress($sformatf("commit behind the last batch: %0d records, %0d differ", output_index, output_mismatches));
+  endtask
+
+  // A commit in a pause inside a draw, and a commit behind a draw's last batch
+  task automatic test_draw_gaps;
+    replay_case("draw_gap", DRAIN_BEFORE_STATE);
+    replay_case("draw_gap", RANDOM);
+    commit_after_last_batch();
   endtask
 
   task automatic test_commits;
@@ -494,15 +605,18 @@
     core_registers = '{ADDR_CTRL, ADDR_STATUS, ADDR_IRQ_ENABLE, ADDR_STRIDE, ADDR_LOOP_START, ADDR_LOOP_END, ADDR_VERTEX_COUNT};
     read_expect(ADDR_AXI_STATUS, 32'h1, 32'hffff_ffff, OKAY, "AXI_STATUS during the core reset");
 
-    // The specification does not say which domain holds ID and CONFIG, so either answer is taken
+    // Read ID from the AXI domain and CONFIG from the core domain
     axi_read(ADDR_ID, data, response);
-    if (!(response == OKAY && data == ID_VALUE) && !(response == SLVERR && data == 0)) begin
+    if (!(response == OKAY && data == ID_VALUE)) begin
       fail($sformatf("ID during the core reset: %s with %08h", response_name(response), data));
     end
     progress($sformatf("ID during the core reset: %s", response_name(response)));
     axi_read(ADDR_CONFIG, data, response);
-    if (!(response == OKAY && data == 32'(lanes)) && !(response == SLVERR && data == 0)) begin
+    if (!(response == SLVERR && data == 0)) begin
       fail($sformatf("CONFIG during the core reset: %s with %08h", response_name(response), data));
+    end
+    if (axi_latency > 8) begin
+      fail($sformatf("CONFIG read during the core reset took %0d bus cycles", axi_latency));
     end
     progress($sformatf("CONFIG during the core reset: %s", response_name(response)));
 
@@ -874,6 +988,67 @@
     progress($sformatf("constant banks after the core reset: %0d records, %0d differ", output_index, output_mismatches));
   endtask
 
+  // A core reset while the record assembly holds parts of records and no active word is in the pipeline
+  task automatic reset_with_partial_record;
+    int x;
+    longint taken;
+    longint first_taken;
+    longint latency;
+    start_output_check("partial records before the core reset");
+    for (int offset = 0; offset < PARTIAL_WORDS; offset++) begin
+      microcode_ensure(PARTIAL_START + offset, partial_program_word(offset));
+    end
+    write_register(ADDR_LOOP_START, 32'(PARTIAL_START));
+    write_register(ADDR_LOOP_END, 32'(PARTIAL_START + PARTIAL_WORDS - 1));
+    write_register(ADDR_STRIDE, 32'd1);
+    write_register(ADDR_CTRL, 32'h1);
+    drive_point();
+
+    // Time one draw of two vertices per lane without a reset
+    idle(2 * PARTIAL_WORDS);
+    for (int vertex = 0; vertex < 2 * lanes; vertex++) begin
+      x = $urandom_range(100, 1);
+      expected_queue.push_back(partial_record(x, vertex == 2 * lanes - 1));
+      send_vertex(scale_beat(x), vertex == 2 * lanes - 1, taken);
+    end
+    wait_for_records(20000, "partial records before the core reset");
+    latency = first_record_cycle - taken;
+    progress($sformatf("partial-record draw: first record %0d cycles after the last beat", latency));
+    if (latency < PARTIAL_WORDS || latency > PARTIAL_WORDS + 60) begin
+      fail($sformatf("the partial-record draw took %0d cycles, not about one %0d-word body", latency, PARTIAL_WORDS));
+    end
+
+    // Send it again once the flush iterations are over, and reset halfway through the empty words
+    idle(2 * PARTIAL_WORDS);
+    for (int vertex = 0; vertex < 2 * lanes; vertex++) begin
+      send_vertex(scale_beat($urandom_range(100, 1)), vertex == 2 * lanes - 1, taken);
+    end
+    while (cycle < taken + latency - PARTIAL_WORDS / 2) begin
+      drive_point();
+    end
+    if (out_valid) begin
+      fail("a record of the partial-record draw left before the core reset");
+    end
+    assert_core_reset();
+    idle($urandom_range(10, 2));
+    release_core_reset();
+    core_reset_hit = 1'b0;
+
+    // Check that the next records hold only their own writes
+    start_output_check("records after a reset with partial records");
+    wait_core_out_of_reset();
+    load_scale_program(SCALE_START);
+    write_register(ADDR_CTRL, 32'h1);
+    drive_point();
+    commit_constant(17);
+    scale_draw(2 * lanes + 1, 17, 0, first_taken);
+    wait_for_records(20000, "records after a reset with partial records");
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_RUNNING, 32'h0, 200, "stop after the partial-record check");
+    progress($sformatf("records after a reset with partial records: %0d records, %0d differ", output_index,
+                       output_mismatches));
+  endtask
+
   task automatic test_core_reset;
     bit returned;
     returned = 1'b0;
@@ -898,6 +1073,8 @@
     reset_in_sfu_traffic();
     progress("core reset with a commit waiting for its draw");
     reset_with_pending_commit();
+    progress("core reset with partial records and no active word");
+    reset_with_partial_record();
     replay_case("lighting", RANDOM);
   endtask
 

@@ -47,6 +47,7 @@ module medellin_ge_tb;
   localparam int SLOW_VERTICES = 2;
   localparam int WAITS_BEFORE_CLOSE = 3;
   localparam int HELD = 4;
+  localparam int DRAIN_BEFORE_STATE = 5;
 
   // Waiting limits
   localparam int AXI_WAIT_LIMIT = 400;
@@ -286,6 +287,7 @@ module medellin_ge_tb;
   longint first_record_cycle = 0;
   longint last_record_cycle = 0;
   longint records_since_reset = 0;
+  longint record_cycles[OUTPUT_LIMIT];
 
   // Compare every record taken at the output port
   always @(posedge clk) begin
@@ -308,6 +310,9 @@ module medellin_ge_tb;
       end
       if (output_index == 0) begin
         first_record_cycle = cycle;
+      end
+      if (output_index < OUTPUT_LIMIT) begin
+        record_cycles[output_index] = cycle;
       end
       last_record_cycle = cycle;
       output_index++;
@@ -402,6 +407,7 @@ module medellin_ge_tb;
       "axi_reset": test_axi_reset();
       "axi": test_axi();
       "same_edge": test_same_edge();
+      "draw_gaps": test_draw_gaps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

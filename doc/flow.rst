@@ -157,9 +157,9 @@ The areas are those of the cells' and macros' layouts, before the scan
 swap. With 5,135 um2 of cells and 18,769 um2 of macros, ``A_L`` is
 45,102 um2 and the side ``s`` is 245.23 um, which is taken up to 245.70 um,
 a multiple of two rows (0.54 um), so that the notch's edges lie on the row
-and site grids. The L then covers 45,276 um2 at 52.8%. At RTL freeze the
-side is written into ``flow/config.mk`` as ``OUTLINE_SIDE``, so that later
-changes to the netlist leave the outline alone.
+and site grids. The L then covers 45,276 um2 at 52.8%. Since RTL freeze the
+side stands in ``flow/config.mk`` as ``OUTLINE_SIDE``, so that later changes
+to the netlist leave the outline alone.
 
 Macros
 ~~~~~~

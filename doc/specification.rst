@@ -480,6 +480,22 @@ grids, an L of 45,276 um2 and 52.8% starting utilization. The core is the L
 set in by 2.16 um, so that the rails at the die's edge and along the notch
 reach the grid.
 
+The RTL is frozen, and the outline with it. ``flow/config.mk`` sets the side
+as ``OUTLINE_SIDE``, so later changes to the netlist leave the outline alone.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   ============================  =====================================================
+   Figure                        Value
+   ============================  =====================================================
+   Bounding box                  245.70 x 245.70 um (60,368 um2), origin at southwest
+   Notch                         Northeast quarter, 122.85 x 122.85 um
+   Die area over the L           45,276 um2
+   Core area over the L          43,172 um2 (the L set in by 2.16 um)
+   Starting utilization          52.8% of the die area over the L
+   ============================  =====================================================
+
 .. list-table:: Regions
    :header-rows: 1
    :widths: 18 62 20

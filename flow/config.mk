@@ -14,6 +14,8 @@ export SLEW_MARGIN = 20
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export TARGET_UTILIZATION = 53
+# Keep the outline of RTL freeze, which 53% gave from the synthesized netlist
+export OUTLINE_SIDE = 245.70
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
@@ -37,4 +39,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/route.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -33,7 +33,7 @@ GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan
 PLACE_INPUTS = flow/config.mk flow/place.tcl
 CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.tcl
-FINAL_INPUTS = flow/config.mk
+FINAL_INPUTS = flow/config.mk flow/route.tcl flow/final.tcl
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
@@ -149,9 +149,11 @@ flow-stage-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl STAGE=$(FLOW_STAGE) PARASITICS=$(FLOW_PARASITICS) \
 	  CORNERS='$(FLOW_CORNERS)' RUN_LOG_NAME_STEM=stage_timing_$(FLOW_STAGE)
 
-# Picture of the routed design, drawn by KLayout
+# Pictures of the routed design: the signal wires as the final report draws them, and the cells
+# and macros as KLayout draws them from the DEF
 flow-route-picture: final
-	@echo "flow: layout picture of the routed design"
+	@echo "flow: layout pictures of the routed design"
+	cp $(FLOW_REPORTS)/final_routing.webp.png $(FLOW_REPORTS)/6_final_routing.png
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
 	  -rd png_file=$(FLOW_REPORTS)/6_final.png
 

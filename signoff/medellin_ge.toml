@@ -3,6 +3,9 @@
 include = ["signoff/medellin_ge.limits.toml", "signoff/medellin_ge.bumps.toml"]
 design = "design.json"
 
+# Allow the tools three times their usual time, for 52,000 cells and 17 macros
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/medellin_ge/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/medellin_ge/base/6_final.odb"

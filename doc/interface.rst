@@ -123,7 +123,8 @@ their value.
    0x2000 - 0x3ffc  MICROCODE     RW      Word ``i`` at ``0x2000 + 8i`` (bits 31:0) and ``0x2004 + 8i`` (bits 63:32)
    ===============  ============  ======  ===========================================================
 
-Unused bits read 0. Every register resets to 0 except ``ID``, ``CONFIG`` and
+The slave ignores address bits 1:0, so an unaligned address reaches the word
+that holds it. Unused bits read 0. Every register resets to 0 except ``ID``, ``CONFIG`` and
 ``STRIDE``. ``LOOP_START`` and ``LOOP_END`` can be written only while
 ``STATUS.RUNNING`` is 0. ``STRIDE`` can be written only while
 ``STATUS.RUNNING`` is 0 and ``STATUS.INPUT_EMPTY`` is 1, and only with a value

@@ -14,6 +14,7 @@ all: ci
 -include tests/tests.mk
 -include tests/checks.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 # Unit benches and the model's self-test
 ci-units: model-test unit-fma unit-sfu
@@ -32,11 +33,13 @@ ci-coverage:
 ci:
 	$(MAKE) --no-print-directory -j4 ci-units ci-signoff ci-coverage ci-flow
 
-# Whole sign-off: the layout to GDS, the sign-off command and the project's own checks
+# Whole sign-off: the layout to GDS, the sign-off command, the project's own checks and the views
 signoff: final
 	@status=0; \
 	echo "signoff: signoff run, every check"; \
 	$(SIGNOFF) --out build/signoff || status=1; \
 	echo "signoff: project checks"; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	echo "signoff: hand-off views"; \
+	$(MAKE) --no-print-directory -j4 views || status=1; \
 	exit $$status

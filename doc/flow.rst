@@ -37,7 +37,10 @@ under ``build/flow/results/asap7/medellin_ge/base/``, its logs under
    ``flow-timing``         Placed timing at the slow corner, failing endpoints grouped by unit
    ``flow-picture``        Picture of the placed design (``3_place.png`` in the reports folder)
    ``flow-stage-timing``   Setup, hold and cell counts of one stage's database at both corners
-   ``flow-route-picture``  Picture of the routed design (``6_final.png`` in the reports folder)
+   ``flow-route-picture``  Pictures of the routed design (``6_final.png``, ``6_final_routing.png``)
+   ``flow-margin-timing``  One corner's timing with the ECO's margins (10 ps hold, 125 ps slew)
+   ``views``               Hand-off views in ``build/views/``, each read back (``doc/integration.rst``)
+   ``views-check``         The read-back checks of the views alone
    ======================  ==========================================================================
 
 A stage is run again when the content of one of its inputs changes: the RTL,

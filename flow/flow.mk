@@ -37,7 +37,7 @@ FINAL_INPUTS = flow/config.mk flow/route.tcl flow/final.tcl
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
-.PHONY: flow-stage-timing flow-route-picture flow-margin-timing
+.PHONY: flow-stage-timing flow-route-picture flow-margin-timing flow-route-repair
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -168,3 +168,20 @@ flow-margin-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_margin_timing.tcl STAGE=$(FLOW_MARGIN_STAGE) \
 	  PARASITICS=$(FLOW_MARGIN_PARASITICS) SPEF_FILE=$(abspath $(FLOW_MARGIN_SPEF)) CORNERS='$(FLOW_MARGIN_CORNER)' \
 	  HOLD_UNCERTAINTY_PS=10 MAX_TRANSITION_PS=125 RUN_LOG_NAME_STEM=margins_$(FLOW_MARGIN_STAGE)_$(FLOW_MARGIN_CORNER)
+
+# Repair of the routed block in a variant of its own, from the base's detailed route: the hold
+# endpoints of each corner in a session of its own, then one repair and an incremental route
+FLOW_REPAIR_VARIANT ?= repair
+FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(FLOW_REPAIR_VARIANT)
+flow-route-repair:
+	@echo "flow: repair of the routed block in variant $(FLOW_REPAIR_VARIANT)"
+	mkdir -p $(FLOW_REPAIR_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_REPAIR_RESULTS)/
+	for corner in fast slow; do \
+	  $(MAKE) --no-print-directory --eval 'repair-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=repair_list_'$$corner repair-step FLOW_VARIANT=$(FLOW_REPAIR_VARIANT) CORNERS=$$corner \
+	    REPAIR_STEP=list REPAIR_LIST_CORNER=$$corner REPAIR_HOLD_MARGIN_PS=3 || exit 1; \
+	done
+	$(MAKE) --no-print-directory --eval 'repair-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=repair_apply' repair-step FLOW_VARIANT=$(FLOW_REPAIR_VARIANT) REPAIR_STEP=apply \
+	  REPAIR_LIST_CORNER=none REPAIR_LIST_CORNERS='fast slow'

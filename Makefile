@@ -4,9 +4,9 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/medellin_ge.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench
 
-.PHONY: all ci ci-units ci-signoff ci-coverage signoff
+.PHONY: all ci ci-units ci-signoff ci-mutants ci-coverage signoff
 all: ci
 
 -include tb/unit/fma.mk
@@ -24,14 +24,19 @@ ci-signoff:
 	@echo "ci: signoff --only $(CI_CHECKS)"
 	$(SIGNOFF) --only $(CI_CHECKS) --out build/ci-signoff
 
-# Coverage of the RTL by the testbench's runs, in a folder of its own so that it runs beside them
+# Mutants and coverage of the RTL by the testbench's runs, each in a folder of its own so that they
+# run beside the bench
+ci-mutants:
+	@echo "ci: signoff --only mutants"
+	$(SIGNOFF) --only mutants --out build/ci-mutants
+
 ci-coverage:
 	@echo "ci: signoff --only coverage"
 	$(SIGNOFF) --only coverage --out build/ci-coverage
 
 # Everything that CI runs, side by side
 ci:
-	$(MAKE) --no-print-directory -j4 ci-units ci-signoff ci-coverage ci-flow
+	$(MAKE) --no-print-directory -j5 ci-units ci-signoff ci-mutants ci-coverage ci-flow
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks and the views
 signoff: final

@@ -15,7 +15,8 @@ figure that rests on it is an estimate. Area is the cell, tap and macro
 area that ORFS reports, with its share of the L in brackets. Overflow is
 the global placer's congestion estimate up to placement, and the global
 router's overflow after it. DRC is the detailed router's count of
-violations.
+violations. The routed rows give sign-off's own timing on the extracted
+layout, and their area is the cell and macro area that sign-off reports.
 
 .. table:: Runs
 

@@ -205,11 +205,21 @@ foreach iterm [$clock_port_net getITerms] {
 if {!$tree_built} {
   puts "physical: no clock tree in this database, clock figures not reported"
 } else {
-  puts "physical: clock tree found, timing at the slow corner with placement parasitics"
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+
+  # Read the routed parasitics where the flow has extracted them
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+      abort "no parasitics in $::env(SPEF)"
+    }
+    puts "physical: clock tree found, timing at the slow corner with the parasitics of $::env(SPEF)"
+    read_spef $::env(SPEF)
+  } else {
+    puts "physical: clock tree found, timing at the slow corner with placement parasitics"
+    estimate_parasitics -placement
+  }
 
   # Insertion delay and skew per clock over the register clock pins, and the macros' lead on the registers
   # (report only: the specification sets no limit on them)

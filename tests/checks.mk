@@ -15,6 +15,7 @@ CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(CHECK_DB)
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_SYNTH_DB ?= $(CHECK_RESULTS)/1_synth.odb
+CHECK_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),$(basename $(CHECK_DB)).spef)
 CHECK_WORK ?= build/checks
 
 .PHONY: scan-sim x-check physical-check project-checks
@@ -30,7 +31,7 @@ x-check:
 # Hold the database to the size, threshold and utilization targets, and report its clocks
 physical-check:
 	mkdir -p $(CHECK_WORK)
-	DB=$(CHECK_DB) SYNTH_DB=$(CHECK_SYNTH_DB) CONFIG=flow/config.mk SDC=constraints/func.sdc \
+	DB=$(CHECK_DB) SYNTH_DB=$(CHECK_SYNTH_DB) SPEF=$(CHECK_SPEF) CONFIG=flow/config.mk SDC=constraints/func.sdc \
 	  openroad -no_init -exit -threads 4 -log $(CHECK_WORK)/physical.log scripts/check_physical.tcl
 
 # Run all three, and fail after the last one if any failed

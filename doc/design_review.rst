@@ -112,7 +112,11 @@ and run on the RTL.
        hold. The base is repaired with the flow's ordinary margins, and the
        hold-buffer share counts base and ECO together.
      - Timing of the routed base with 10 ps hold uncertainty and a 125 ps
-       transition limit (*planned*).
+       transition limit (``make flow-margin-timing``, ``runs/route-second.rst``,
+       e868c69): the macros are clocked 66 ps ahead of their registers and no
+       macro input is among the failing endpoints. Hold fails on 256
+       endpoints at FF (worst -17.6 ps, scan inputs) and 366 pins exceed
+       125 ps at SS. The 4,515 hold buffers are 5.0% of the cell area.
    * - R11
      - A bus clock divided outside the block lagged ``clk`` by the divider's
        delay, which the constraints could not see.
@@ -121,15 +125,21 @@ and run on the RTL.
        opened by ``axi_clk_en``.
      - Bench assertion on the ``axi_clk_en`` contract, in every run.
        ``signoff run --early`` holds both modes' constraints with the
-       generated clock (603901a). Timing of the routed layout (*planned*).
+       generated clock (603901a). The whole sign-off run on the routed
+       layout times ``axi_clk`` from the gate in both modes: its port
+       registers lie within 8 ps of their mean, and no AXI path misses
+       (``runs/signoff-first.rst``, e868c69, with the shift SDC of d2d45c4).
    * - R12
      - One feed point per bump understated the drop at the 64x256 macro
        columns, which draw about 2 W/mm2 (3.5 to 4.5% by the kit's figures).
      - Medium
      - Each bump feeds the M9 straps under its 16 um pad, and the mesh is
        designed from each region's drop budget.
-     - IR run with the bump map as sources, with the drop of each region
-       (*planned*).
+     - IR run of the whole sign-off with the bump map as sources, and each
+       region's drop read from its voltage reports (``make ir-regions``):
+       at most 11.8 mV (1.69%) on VDD and 20.5 mV (2.92%) on VSS, at a
+       register-file copy in the southwest quarter, against 3%
+       (``runs/signoff-first.rst``, e868c69).
    * - R13
      - South-edge pins on M4 and M6 could not enter the block, because those
        layers run horizontally.

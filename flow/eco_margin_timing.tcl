@@ -33,7 +33,9 @@ proc report_margins {label} {
   set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
   set hold_misses {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    lappend hold_misses [list [expr {1e12 * [$path_end slack]}] [get_full_name [$path_end pin]]]
+    set pin [$path_end pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    lappend hold_misses [list [expr {1e12 * [$path_end slack]}] [get_full_name $pin] $master]
   }
   set setup_count [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   set slew_misses [sta::max_slew_violation_count]
@@ -50,9 +52,20 @@ foreach clock [all_clocks] {
 set_max_transition $::env(MAX_TRANSITION_PS) [current_design]
 set hold_misses [report_margins "ECO margins"]
 
-# List the failing hold endpoints and the nets over the transition limit
+# Count the failing hold endpoints on macro inputs, and list the worst ones
+set macro_misses 0
+foreach miss $hold_misses {
+  set master [[ord::get_db] findMaster [lindex $miss 2]]
+  if {$master eq "NULL"} {
+    error "margins: no master [lindex $miss 2] at [lindex $miss 1]"
+  }
+  if {[$master isBlock]} {
+    incr macro_misses
+  }
+}
+puts "margins: [llength $hold_misses] hold endpoints fail, $macro_misses of them on macro inputs"
 foreach miss [lrange [lsort -real -index 0 $hold_misses] 0 49] {
-  puts [format "margins: hold %.1f ps at %s" {*}$miss]
+  puts [format "margins: hold %.1f ps at %s (%s)" {*}$miss]
 }
 report_check_types -max_slew -violators -digits 1
 

@@ -17,8 +17,10 @@ CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_SYNTH_DB ?= $(CHECK_RESULTS)/1_synth.odb
 CHECK_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),$(basename $(CHECK_DB)).spef)
 CHECK_WORK ?= build/checks
+CHECK_SIGNOFF ?= build/signoff
+CHECK_SIDE ?= $(shell sed -n 's/^export OUTLINE_SIDE = //p' flow/config.mk)
 
-.PHONY: scan-sim x-check physical-check project-checks
+.PHONY: scan-sim x-check physical-check ir-regions project-checks
 
 # Shift a pattern through every scan chain of the netlist
 scan-sim:
@@ -34,10 +36,14 @@ physical-check:
 	DB=$(CHECK_DB) SYNTH_DB=$(CHECK_SYNTH_DB) SPEF=$(CHECK_SPEF) CONFIG=flow/config.mk SDC=constraints/func.sdc \
 	  openroad -no_init -exit -threads 4 -log $(CHECK_WORK)/physical.log scripts/check_physical.tcl
 
-# Run all three, and fail after the last one if any failed
+# Read the drop of each region from the voltage reports of the last whole sign-off run
+ir-regions:
+	$(PYTHON) scripts/ir_regions.py $(CHECK_SIGNOFF) $(CHECK_SIDE)
+
+# Run them all, and fail after the last one if any failed
 project-checks:
 	@failed=""; \
-	for target in x-check scan-sim physical-check; do \
+	for target in x-check scan-sim physical-check ir-regions; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "project-checks: FAIL,$$failed"; exit 1; fi; \

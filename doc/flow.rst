@@ -390,10 +390,33 @@ the platform leaves out. ``make final`` writes ``6_final.odb``, the final
 reports and the GDS (``6_final.gds``), and ``make flow-route-picture``
 draws the routed block.
 
+The stock final step deletes every obstruction before it writes the DEF,
+and stops on those that the database reserves for the L's notch
+(ODB-1111). ``flow/final.tcl`` makes that step skip them.
+
 On 8 threads the clock tree step took 7 minutes, global routing with its
-repair 15 minutes, and the detailed router's pin access and first pass
-28 minutes and 19.5 GB, after which it had 14,497 violations. The second
-pass took 27 minutes and left 1,874, and later passes are shorter.
+repair 16 minutes, and detailed routing 74 minutes and 23.3 GB in seven
+passes, from 14,497 violations after the first to none after the seventh
+(``runs/route-second.rst``). The final step took 4 minutes and the GDS
+11 seconds.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+Hold and transition repair run on global-route parasitics, and the routed
+block misses hold by up to 12.6 ps and the transition limit on 44 pins.
+``make flow-route-repair`` copies the detailed route into a variant of its
+own, lists the hold endpoints of each corner in a session of its own, and
+then repairs transitions, unbuffered output ports, hold (one BUFx2 in front
+of each listed endpoint) and setup, clears the wires of the changed nets and
+routes them again. Its incremental detailed route does not work yet: it
+began a full pass over the block and was stopped
+(``runs/route-repair-first.rst``). The step is not part of ``make final``.
+
+``make flow-margin-timing`` times one stage at one corner with the ECO's
+margins, 10 ps of hold uncertainty and a 125 ps transition limit, and
+gives the failing endpoints, the macro inputs among them, the pins over
+the limit and the hold buffers' share of the cell area.
 
 
 Checks

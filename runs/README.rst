@@ -49,3 +49,9 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _route-second: route-second.rst
 .. _signoff-first: signoff-first.rst
 .. _repair-first: route-repair-first.rst
+
+``signoff.csv`` holds the main figures of the last recorded whole sign-off
+run, written by ``signoff run signoff/medellin_ge.toml --record``, which
+the ``record`` check holds later runs to within 2%. It was written by the
+run of ``signoff-first``'s database at commit 434b29e, with the pending
+list of that commit.

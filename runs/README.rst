@@ -20,22 +20,23 @@ layout, and their area is the cell and macro area that sign-off reports.
 
 .. table:: Runs
 
-   ================  ==========  =======================  ========  ========  ==========  ========  ===  ================
-   Run               Date        Stage reached            WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC  Area (um2)
-   ================  ==========  =======================  ========  ========  ==========  ========  ===  ================
-   `synth-lanes2`_   2026-12-19  Synthesis                n/a       n/a       n/a         n/a       n/a  23,432 (Liberty)
-   `place-first`_    2026-12-19  Detailed place           -247      -6.55     10.7        1.18      n/a  24,432 (53.7%)
-   `l-outline`_      2026-12-20  Global place             n/a       n/a       n/a         n/a       n/a  n/a
-   `check-faults`_   2026-12-20  Checks only              n/a       n/a       n/a         n/a       n/a  n/a
-   `place-second`_   2026-12-20  Detailed place           -181      -2.00     15.8        1.20      n/a  24,451 (54.0%)
-   `place-third`_    2026-12-20  Detailed place           -20       -0.05     21.8        1.23      n/a  24,453 (54.0%)
-   `cts-first`_      2026-12-20  Clock tree               -615      n/a       failed      n/a       n/a  n/a
-   `cts-second`_     2026-12-20  Clock tree               -10.0     -0.28     5.6/5.0     n/a       n/a  25,417 (56.1%)
-   `route-first`_    2026-12-20  Global route             +0.2      0.00      n/a         0         n/a  25,459 (56.2%)
-   `route-second`_   2026-12-20  GDS                      -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
-   `signoff-first`_  2026-12-20  Checks only              -3.0      -0.01     -5.5/-12.6  n/a       0    25,300 (55.9%)
-   `repair-first`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
-   ================  ==========  =======================  ========  ========  ==========  ========  ===  ================
+   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
+   Run                Date        Stage reached            WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC  Area (um2)
+   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
+   `synth-lanes2`_    2026-12-19  Synthesis                n/a       n/a       n/a         n/a       n/a  23,432 (Liberty)
+   `place-first`_     2026-12-19  Detailed place           -247      -6.55     10.7        1.18      n/a  24,432 (53.7%)
+   `l-outline`_       2026-12-20  Global place             n/a       n/a       n/a         n/a       n/a  n/a
+   `check-faults`_    2026-12-20  Checks only              n/a       n/a       n/a         n/a       n/a  n/a
+   `place-second`_    2026-12-20  Detailed place           -181      -2.00     15.8        1.20      n/a  24,451 (54.0%)
+   `place-third`_     2026-12-20  Detailed place           -20       -0.05     21.8        1.23      n/a  24,453 (54.0%)
+   `cts-first`_       2026-12-20  Clock tree               -615      n/a       failed      n/a       n/a  n/a
+   `cts-second`_      2026-12-20  Clock tree               -10.0     -0.28     5.6/5.0     n/a       n/a  25,417 (56.1%)
+   `route-first`_     2026-12-20  Global route             +0.2      0.00      n/a         0         n/a  25,459 (56.2%)
+   `route-second`_    2026-12-20  GDS                      -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
+   `signoff-first`_   2026-12-20  Checks only              -3.0      -0.01     -5.5/-12.6  n/a       0    25,300 (55.9%)
+   `repair-first`_    2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
+   `signoff-second`_  2026-12-20  GDS and sign-off         -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
+   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
 .. _place-first: place-first.rst
@@ -49,6 +50,7 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _route-second: route-second.rst
 .. _signoff-first: signoff-first.rst
 .. _repair-first: route-repair-first.rst
+.. _signoff-second: signoff-second.rst
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

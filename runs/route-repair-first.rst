@@ -1,5 +1,5 @@
 First repair after routing
-=========================
+==========================
 
 This run tried to clear the misses of :doc:`signoff-first` on the routed
 database of :doc:`route-second`, in a variant of its own, with ``make

@@ -402,6 +402,14 @@ nothing that the ports can show, so no run catches them:
   reset values. The open gate matters only for a power-up state with the SFU
   idle but its control flip-flops set, which no port can produce.
 
+Coverage runs with ``--only coverage``. The twelve runs reach 99.2% of the
+RTL's lines and 98.3% of its branches (whole sign-off run of
+``runs/signoff-second.rst``), against 90% for each, with no exclusion. The
+items not reached are eight entries of the SFU's coefficient table that no
+test operand selects, and the scan bypass of the reset synchronizers. CI runs the
+bench, the mutants and the coverage as three sign-off calls side by side
+(``make ci``).
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 

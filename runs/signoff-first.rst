@@ -55,8 +55,9 @@ Misses
 * ``electrical``: 44 pins over the 160 ps transition limit at SS, on a few
   long data nets and on lane 0's clip and pack scan enable, and
   ``scan_out[6]`` and ``scan_out[7]`` with no buffer at the port.
-* ``rtl``: 3,485 of 5,541 registers found no namesake in the RTL as the
-  check reads it. The flow's synthesis names the registers of unpacked
+* ``rtl``: 3,488 of 5,541 registers differ. 3,485 of them found no
+  namesake in the RTL as the check reads it, and the other 3 share a name
+  with another bit (``points.txt`` of the check). The flow's synthesis names the registers of unpacked
   arrays by word, so that seven stages of two bits in the sequencer became
   ``stage_active[0][0]`` to ``[0][13]``. The netlist is not shown to differ,
   since equivalence with the synthesized netlist and every gate-level run

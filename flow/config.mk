@@ -7,9 +7,12 @@ include $(dir $(DESIGN_CONFIG))synth.mk
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
-export SLEW_MARGIN = 20
+# The routed block of the outline's first build missed by up to 17.6 ps of hold at FF on scan
+# inputs repaired to 5 ps at global route, and by 3.2 ps of setup on a path left at +0.2 ps there.
+# The setup margin also leaves the ECO's hold buffers room on the paths that they lengthen.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # Floorplan
 export PLACE_SITE = asap7sc7p5t

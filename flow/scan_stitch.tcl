@@ -94,18 +94,6 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
   incr remaining -1
 }
 
-# Find the pin that a scan output takes its value from: the port itself, or the buffer in front of it
-proc scan_out_sink {name} {
-  set term [[ord::get_db_block] findBTerm $name]
-  set net [$term getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] findITerm A]
-    }
-  }
-  return $term
-}
-
 # Remove a tie cell left with nothing to drive
 proc remove_idle_tie {net} {
   set loads 0
@@ -132,12 +120,22 @@ proc distance_to_port {inst name} {
 }
 
 # Stitch each chain from its scan input to its scan output, turned so that it ends nearer the output
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   set output "scan_out\[$index\]"
   if {[distance_to_port [lindex $chain 0] $output] < [distance_to_port [lindex $chain end] $output]} {
     set chain [lreverse $chain]
+  }
+
+  # End no chain on a synchronizer stage, whose output must feed the next stage alone
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && [string match *sync* [[lindex $chain $end] getName]]} {
+    incr end -1
+  }
+  if {$end < [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
   }
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $chain {
@@ -149,12 +147,25 @@ foreach chain $chains {
     }
   }
 
-  # Drive the scan output from the last flop instead of its tie cell
-  set sink [scan_out_sink "scan_out\[$index\]"]
-  set old_net [$sink getNet]
-  $sink disconnect
-  $sink connect $previous
-  remove_idle_tie $old_net
+  # Drive the scan output through a buffer of its own beside the port
+  # The last flop's output is also a functional net, so the port must not hang on it directly.
+  set term [$block findBTerm $output]
+  set old_net [$term getNet]
+  if {$old_net ne "NULL"} {
+    $term disconnect
+    remove_idle_tie $old_net
+  }
+  set output_net [odb::dbNet_create $block "scan_out_net_$index"]
+  $term connect $output_net
+  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output_net
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$scan_out_buffer getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$scan_out_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   puts "scan: chain $index, [llength $chain] flops, scan_in\[$index\] to scan_out\[$index\]"
   puts $report "chain $index scan_in\[$index\] scan_out\[$index\] [llength $chain]"

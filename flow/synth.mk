@@ -23,6 +23,10 @@ export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS ?= -noabc
+
+# Keep register arrays as registers, so that each flip-flop keeps its element's name. Memory
+# inference merges an array's words into one wide word and names its bits by that word.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export VERILOG_TOP_PARAMS ?= LANES 2
 
 # Let the SFU's 256 x 62 coefficient ROM through, since it maps to logic and not to a macro

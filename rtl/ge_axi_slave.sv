@@ -61,6 +61,17 @@ module ge_axi_slave (
   logic [31:0] next_data;
   logic [1:0]  response_code;
   logic [13:2] held_address;
+  logic [1:0]  core_reset_sync;
+  logic        core_reset_seen;
+
+  // Take the core reset through two stages on axi_clk
+  // The core reset asserts asynchronously, so every flip-flop below must see one sampled copy of
+  // it. The stages have no reset, since axi_clk keeps running while axi_rst_n is held.
+  always_ff @(posedge axi_clk) begin
+    core_reset_sync <= {core_reset_sync[0], core_in_reset};
+  end
+
+  assign core_reset_seen = core_reset_sync[1];
 
   // Ready and valid outputs close while the domain is in reset
   assign s_axi_awready = accept_write & axi_rst_n;
@@ -79,11 +90,11 @@ module ge_axi_slave (
   assign address        = accept_write ? s_axi_awaddr[13:2] : s_axi_araddr[13:2];
   assign local_register = address[13:3] == 11'd0;
   assign to_core        = address[13] | ((address[12:6] == 7'd0) & (address[5] ^ address[4]));
-  assign local_data     = (address[2] == 1'b0) ? IDENTIFIER : {31'd0, core_in_reset};
+  assign local_data     = (address[2] == 1'b0) ? IDENTIFIER : {31'd0, core_reset_seen};
 
   // Hand core accesses over, or answer at once
-  assign send_request  = accepted & to_core & ~core_in_reset;
-  assign core_answer   = request & (acknowledge | core_in_reset);
+  assign send_request  = accepted & to_core & ~core_reset_seen;
+  assign core_answer   = request & (acknowledge | core_reset_seen);
   assign respond       = (accepted & ~send_request) | core_answer;
   assign respond_write = accepted ? accept_write : request_write;
 

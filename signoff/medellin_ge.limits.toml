@@ -80,3 +80,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_cycles_per_vertex"
 max = 16.0
+
+# Outline fixed at RTL freeze: the bounding square of the L, 245.70 um a side,
+# which the starting utilization of 53% gave
+[[goal]]
+figure = "die_area_um2"
+min = 60368.0
+max = 60369.0

@@ -204,11 +204,6 @@ The layout is only copied. DRC and LVS in sign-off check it.
 Known limitations
 -----------------
 
-* ``AXI_STATUS.CORE_RESET`` is read in the AXI domain from the core domain's
-  synchronized reset, which asserts asynchronously. On assertion the AXI
-  domain samples it without a synchronizer of its own. The two domains share
-  one clock, so the sampled value settles within a cycle, but the assertion
-  edge is a reset-domain crossing that no check here judges.
 * The timing models relate the AXI4-Lite pins and ``irq`` to ``clk``, and
   the abstract gives the bounding square rather than the L (see
   `Hand-off views`_).

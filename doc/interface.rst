@@ -162,7 +162,8 @@ Where requests meet
    AXI access to the microcode while running       SLVERR, nothing changes
    AXI write of CTRL while a draw is in progress   Takes effect at once. Clearing RUN stops at the next iteration boundary
    AXI write of a W1C bit as the bit is set        The bit stays set
-   Core register access during a core reset        SLVERR at once, nothing changes
+   Core register access during a core reset        SLVERR, nothing changes. The slave sees the reset from the
+                                                   second ``axi_clk`` edge after it asserts
    ``st_last`` and a draw's first vertex beat      The commit applies to the draw that this beat starts
    on one edge
    ``st_last`` during a draw                       The commit applies to the next draw that starts. The banks

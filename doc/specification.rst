@@ -383,7 +383,21 @@ Therefore, while the synchronized core reset is asserted, every clock gate of
 a core-domain unit is either open or has no flip-flop with a reset behind it.
 In this design only the SFU's gate has such flip-flops, and the core reset
 holds it open. The AXI domain's flip-flops are reset on ``axi_clk`` edges, so
-``axi_clk_en`` must keep toggling while ``axi_rst_n`` is low. Every ready
+``axi_clk_en`` must keep toggling while ``axi_rst_n`` is low.
+
+The AXI domain sees the core reset through a two-stage synchronizer on
+``axi_clk``, because the synchronized core reset asserts asynchronously. The
+slave's refusal of core accesses and ``AXI_STATUS.CORE_RESET`` therefore
+begin at the second ``axi_clk`` edge after the core reset asserts, and end at
+the second ``axi_clk`` edge after the core domain leaves reset. A core access
+accepted in the two bus cycles before that is held, since the core's register
+block never acknowledges it while in reset, and then completes with SLVERR
+and changes nothing. An access that the core acknowledged before its reset
+still completes with OKAY. Every flip-flop of the slave sees the same sampled
+value, so an access is either handed to the core or answered by the slave,
+never both.
+
+Every ready
 and valid output is gated by its domain's synchronized reset, so no handshake
 completes on the edge at which a reset is asserted, nor while it is held. A transfer
 offered in the first cycle after a reset is released waits until the port's
@@ -397,8 +411,9 @@ ready output rises, and is then taken normally.
    ``rst_n``       Sequencer stopped, ``CTRL.RUN`` 0, every core register to its reset value, input and output
                    buffers empty (beats and records held are lost), commit and pending swap cleared, bank 0
                    active. Microcode, constant and register file contents are kept. ``vtx_ready`` and ``st_ready``
-                   low, ``out_valid`` low. AXI accesses to core registers and the microcode complete at once with
-                   SLVERR, ``AXI_STATUS.CORE_RESET`` reads 1 and ``irq`` is low. The AXI domain is not disturbed.
+                   low, ``out_valid`` low. From the second ``axi_clk`` edge after assertion, AXI accesses to core
+                   registers and the microcode complete with SLVERR and ``AXI_STATUS.CORE_RESET`` reads 1.
+                   ``irq`` is low. The AXI domain is not disturbed.
    ``axi_rst_n``   AXI slave idle, any transfer in progress abandoned with no response, ``irq`` low, every
                    ``s_axi_`` ready output low. A core access already handed to the core domain completes there
                    whole or not at all. The core domain and the vertex, state and output ports go on.

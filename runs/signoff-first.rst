@@ -65,5 +65,5 @@ Misses
 * ``record``: no recorded figures yet.
 
 Every miss but ``structure`` stands in ``signoff/pending`` with its figure
-and is the next milestone's work. :doc:`route-repair-first` is the first
+until it is closed. :doc:`route-repair-first` is the first
 attempt at the slack and electrical misses.

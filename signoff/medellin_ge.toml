@@ -44,6 +44,11 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the port and released through ge_reset_sync in its own domain"
 
+# The AXI slave samples the core's synchronized reset through two stages on axi_clk
+# (u_axi_slave.core_reset_sync), since that reset asserts asynchronously. The check takes the core
+# synchronizer's output as a clk signal and judges no reset-domain crossing, so an entry for those
+# stages matches no crossing and fails. The bench's core_reset run covers the scheme.
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]

@@ -7,11 +7,13 @@ include $(dir $(DESIGN_CONFIG))synth.mk
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# The routed block of the outline's first build missed by up to 17.6 ps of hold at FF on scan
-# inputs repaired to 5 ps at global route, and by 3.2 ps of setup on a path left at +0.2 ps there.
-# The setup margin also leaves the ECO's hold buffers room on the paths that they lengthen.
+# The routed block of the outline's first build missed by 3.2 ps of setup on a path left at +0.2 ps
+# at global route. The setup margin covers that and leaves the ECO's hold buffers room on the paths
+# that they lengthen. A hold margin of 20 ps took 7,377 hold buffers (8.0% of the cell area) against
+# 4,515 at 5 ps, where the repair after routing needs one buffer on each of about 85 endpoints, so the
+# hold margin stays at 5 ps and the routed repair takes the rest.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
 export SLEW_MARGIN = 30
 
 # Floorplan

@@ -7,7 +7,8 @@ the faults that they could show. The table keeps every finding with its fix
 and the test or run that covers it. A cover marked *planned* has not run yet.
 Rows R16 to R20 come from a second reading of the plan and the requirements,
 made without running anything. Each of their cases was then built as a test
-and run on the RTL.
+and run on the RTL. Rows R21 to R24 come from a reading of the routed block
+and its first whole sign-off run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -60,13 +61,13 @@ and run on the RTL.
      - Bench run ``strides``: strides 2, 3 and 4, each with a draw of over
        512 vertices and odd tails. Passes (a3ea1b5). Only the stride-1
        workload prints the throughput figure (16.00, measured as R20
-       describes, uncommitted).
+       describes, 5629e01).
    * - R5
      - Passing color through took a 17th input-buffer read per vertex.
      - Medium
      - The emit takes its element from the beat that the same word reads.
      - Bench run ``workload`` with color in the position's beat (16.00
-       cycles per vertex per lane, uncommitted), and the ``arith`` and
+       cycles per vertex per lane, 5629e01), and the ``arith`` and
        ``lighting`` cases, which emit from other beats. Pass (a3ea1b5).
    * - R6
      - A commit for draw N+2 that arrived while draw N was in the lanes was
@@ -180,7 +181,7 @@ and run on the RTL.
        worked so, and the specification now says it in words.
      - Bench run ``draw_gaps``: case ``draw_gap`` with the lanes drained
        before the commit, then with gaps, against the model. Passes
-       (uncommitted). Fails on a copy of the RTL whose immediate swap
+       (5629e01). Fails on a copy of the RTL whose immediate swap
        ignores the draw boundary.
    * - R17
      - With waits that freeze the pipeline, a commit offered right after a
@@ -193,7 +194,7 @@ and run on the RTL.
      - Bench run ``draw_gaps``: a full and a short batch with a commit right
        behind the last beat and no further vertex beat. ``st_ready`` rises,
        every record and ``out_last`` come with the old constant, and the
-       next draw reads the new one. Passes (uncommitted). Every replay also
+       next draw reads the new one. Passes (5629e01). Every replay also
        ends its last draw with no further input (R15).
    * - R18
      - The plan says that the AXI port also waits while the core domain is in
@@ -205,7 +206,7 @@ and run on the RTL.
        OKAY.
      - Bench run ``core_reset``: every register class read and written
        during the reset, each core access answered within 8 bus cycles,
-       ``ID`` OKAY and ``CONFIG`` SLVERR. Passes (uncommitted).
+       ``ID`` OKAY and ``CONFIG`` SLVERR. Passes (5629e01).
    * - R19
      - A flip-flop with a synchronous reset behind a valid-driven clock gate
        is not reset while its gate is closed. A core reset while the packer
@@ -219,7 +220,7 @@ and run on the RTL.
      - Bench run ``core_reset``: a reset in a run of 122 words with no active
        lane, after both slots of every lane are partly written, then exact
        records and a ``lighting`` replay against the model. Passes
-       (uncommitted). Fails on a copy of the RTL whose written bits sit
+       (5629e01). Fails on a copy of the RTL whose written bits sit
        behind the record gate.
    * - R20
      - The plan timed throughput from the first output beat to the last. The
@@ -232,4 +233,57 @@ and run on the RTL.
        full batches between them.
      - Bench run ``workload``: 16.00 (3,072 cycles over 192 vertices per
        lane, 1,024 cycles for each of three full batches) against the limit
-       of 16.0. Passes (uncommitted).
+       of 16.0. Passes (5629e01).
+   * - R21
+     - The AXI domain read the core's synchronized reset, which asserts
+       asynchronously, straight into its next-state logic. An assertion
+       close to a ``clk`` edge could leave its flip-flops disagreeing, for
+       example an access handed to the core and also answered with SLVERR.
+     - High
+     - The slave samples the core reset through two flip-flops on
+       ``axi_clk`` (``u_axi_slave.core_reset_sync``), and only the second
+       one drives it. CORE_RESET and the SLVERR answer now start at the
+       second ``axi_clk`` edge after assertion, as the specification states.
+       The crossing check takes the core synchronizer's output as a ``clk``
+       signal, so no ``[[crossing]]`` entry can list the stages (both kinds
+       tried fail with "matches no crossing", ``runs/synth-names.rst``).
+     - Bench run ``core_reset``: the core reset asserted in each of 14 clk
+       cycles around the edge that takes an access, and released in each of
+       11, on both phases of ``axi_clk_en``, for five kinds of access, each
+       checked for its response, its bus edge, read data, no second response
+       and the state afterwards. Passes. Fails on a copy of the RTL with the
+       old asynchronous read (50 errors). In zero-delay simulation every
+       flip-flop already saw one value of the reset, so the old RTL differs
+       in timing only, and the case of an access both handed over and
+       answered cannot be made from the ports.
+   * - R22
+     - The specification requires valid-driven clock gating of idle lanes
+       and the SFU, and no test looked at the gates, so a mutant that holds
+       the SFU's gate open survived.
+     - Medium
+     - No design change. The bench asserts that each unit's gate is closed
+       whenever its unit has no valid work.
+     - Extra bench run ``workload`` with ``tb/unit_gate_checks.sv`` bound to
+       the clock gate cell: the SFU's gate closed through the whole
+       position-only workload, every unit gate closed in the bench's idle
+       windows, the SFU's gate open while ``rst_n`` is low. Mutants 22 and
+       25 (lane gate held open, SFU gate's reset term stuck) now die; 29 of
+       30 are caught. A lane's gate is not checked during a batch with no
+       vertex for that lane.
+   * - R23
+     - The throughput figure had never been seen to fail, so a design that
+       loses cycles could still pass it.
+     - Medium
+     - A fault in the sign-off configuration makes the design lose one cycle
+       per batch and must turn ``goals`` to failing.
+     - ``[[fault]]`` ``tests/faults/extra_word_per_batch.patch`` (one word
+       past ``LOOP_END`` at the last pair of each batch): caught by the
+       ``workload`` run, which now fails above 16.0 cycles per vertex (16.0156
+       with the fault). The command does not accept ``goals`` as the check
+       that catches a fault, so the bench run carries the limit.
+   * - R24
+     - A run record named later work by the name of a plan outside the
+       repository.
+     - Low
+     - The record now says that each miss stays listed until it is closed.
+     - ``runs/signoff-first.rst`` (4cee1d5).

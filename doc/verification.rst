@@ -307,8 +307,8 @@ finished after 100,000 cycles.
    ========================  ============  ============================================================================
    Run                       Review        Content
    ========================  ============  ============================================================================
-   ``+test=workload``        R4, R5, R9,   ``workload`` case, steady. Prints the throughput figure
-                             R20
+   ``+test=workload``        R4, R5, R9,   ``workload`` case, steady. Prints the throughput figure, and fails when
+                             R20           it exceeds 16 cycles per vertex and lane
    ``+test=strides``         R4            ``strides2``, ``strides3`` and ``strides4`` with gaps
    ``+test=lighting``        R3, R9        ``lighting`` with gaps, then with waits before batches close. The
                                            conflict and overlap bits must stay clear
@@ -329,18 +329,19 @@ finished after 100,000 cycles.
                                            record and ``out_last`` must come, and the records read the old
                                            constant. A further draw reads the new constant
    ``+test=core_reset``      R7, R8, R18,  ``rst_n`` in mid-traffic of ``lighting`` in a cycle with an output record
-                             R19           offered, every register class read and written during the reset, the
-                                           reset values after it, microcode writes at 12 phases around the assertion
-                                           and ``LOOP_START`` writes at 7 phases around the release (the response
-                                           must agree with the outcome), a vertex beat, a state beat and an AXI4-Lite
-                                           read in the first cycle after the release. A core reset while the SFU
-                                           is busy and drops overlapping words, with a draw of SFU words started at
-                                           once after it (sticky bits clear, exact results). A core reset while a
-                                           commit waits for its draw (``st_ready`` rises, bank 0 is active with the
-                                           rows written before the reset). A core reset in a run of 122 words with
-                                           no active lane, after the records of both slots in every lane have been
-                                           partly written. The following records must hold only their own
-                                           writes. Then a full ``lighting`` replay
+                             R19           offered, every register class read and written during the reset, the reset
+                                           values after it, microcode writes at 12 phases around the assertion and
+                                           ``LOOP_START`` writes at 7 phases around the release (the response must
+                                           agree with the outcome). Single accesses against each cycle around both
+                                           edges of ``rst_n`` (see below). A vertex beat, a state beat and an AXI4-Lite
+                                           read in the first cycle after the release. A core reset while the SFU is
+                                           busy and drops overlapping words, with a draw of SFU words started at once
+                                           after it (sticky bits clear, exact results). A core reset while a commit
+                                           waits for its draw (``st_ready`` rises, bank 0 is active with the rows
+                                           written before the reset). A core reset in a run of 122 words with no active
+                                           lane, after the records of both slots in every lane have been partly
+                                           written. The following records must hold only their own writes. Then a full
+                                           ``lighting`` replay
    ``+test=axi_reset``       R7            Three ``axi_rst_n`` pulses while ``skinning`` runs and background accesses
                                            are in flight. ``ID`` is read from the first bus cycle after each release,
                                            and an IRQ_ENABLE write cut by the reset must be whole or absent
@@ -363,6 +364,119 @@ The interface does not say whether a write counts as offered when only its
 address or only its data has been offered. The testbench expects such a write
 to be served ahead of a read offered with it or after it, as a whole write is.
 
+Accesses against the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI slave sees the core reset through two flip-flops on ``axi_clk``, so
+its refusal of core accesses and ``AXI_STATUS.CORE_RESET`` follow ``rst_n``
+by two bus edges at both ends. The ``core_reset`` run places single accesses
+against each edge of ``rst_n`` and predicts every outcome with a small cycle
+model of the slave in ``tb/core_reset_timing.svh``. The reference model
+leaves resets out, so it needed no change.
+
+The model starts from the ``clk`` cycle in which ``rst_n`` moved. After an
+assertion, the slave's decisions see the reset from the third bus edge on.
+After a release, the core domain leaves reset on the second ``clk`` edge, and
+the slave's decisions stop seeing the reset from the third bus edge after
+that one. An access that the slave takes while it sees the reset is answered
+SLVERR on the same edge. Every other core access is handed over, and the core
+acknowledges it one ``clk`` edge later for a register, three for a microcode
+write and five for a microcode read, unless the reset has asserted by then.
+The slave registers the response on the next bus edge, OKAY with the data
+read on the acknowledge edge. Without an acknowledge, it answers SLVERR on the
+first bus edge at which it sees the reset.
+
+.. table:: Accesses placed against ``rst_n``
+
+   ===============  =========================================  ===================================================
+   Access           Target                                     Checked afterwards
+   ===============  =========================================  ===================================================
+   AXI_STATUS read  ``AXI_STATUS``                             The CORE_RESET bit that the model gives
+   Register read    ``LOOP_END``, written beforehand           The data read before the reset, or 0 after SLVERR.
+                                                               ``LOOP_END`` reads 0
+   Register write   ``IRQ_ENABLE`` with ``DRAW_DONE`` set by   ``irq`` rises before the reset after OKAY and never
+                    a draw (assertion), ``LOOP_START``         after SLVERR, and ``IRQ_ENABLE`` reads 0
+                    (release)                                  (assertion). ``LOOP_START`` holds the value after
+                                                               OKAY and reads 0 after SLVERR (release)
+   Microcode read   Lower half of a scratch word               The data, and the word unchanged
+   Microcode write  Upper half of a scratch word, after a      The new word after OKAY, the old one after SLVERR.
+                    lower-half write (assertion)               After a release only the upper half is compared,
+                                                               since the holding register has no reset value
+   ===============  =========================================  ===================================================
+
+Each kind is placed with ``rst_n`` asserted in each of the 14 ``clk`` cycles
+from six before the edge that takes the access to seven after it, and
+released in each of the 11 cycles from ten before that edge up to it, so
+both phases of ``axi_clk_en`` are covered. The point within the cycle is
+random. The response code, the bus edge that registers it and the read data
+must equal the model's. After each response, ``s_axi_bready`` and
+``s_axi_rready`` stay low for 12 bus cycles, and a valid output that rises
+in that time fails the run as a second response.
+
+.. table:: Outcomes of the single accesses (``+seed=18``)
+
+   ===============  ==================  ====================
+   Access           Assertion           Release
+                    (OKAY, SLVERR)      (OKAY, SLVERR)
+   ===============  ==================  ====================
+   AXI_STATUS read  14, 0               11, 0
+   Register read    7, 7                4, 7
+   Register write   7, 7                4, 7
+   Microcode read   3, 11               4, 7
+   Microcode write  5, 9                4, 7
+   ===============  ==================  ====================
+
+The run passes on the design with seeds 1 to 8 and 18. On a copy of the RTL
+whose slave still reads the core reset directly, it fails with 50 errors for
+each of these seeds. ``AXI_STATUS`` reads 1, and later 0, two bus edges
+before the model expects. SLVERR comes one or two bus cycles early for core
+accesses taken in the four cycles before the assertion and for those that
+the reset meets before the core acknowledges them. Accesses taken one to four
+cycles after the core domain leaves reset are performed with OKAY instead of
+refused. The response codes and the state afterwards agree on the
+assertion side, because in a zero-delay simulation every flip-flop of the old
+slave also sees one value of the reset. A slave that both hands an access over
+and answers it therefore can't be produced from the ports, and the second
+response and state checks have not been seen to fail.
+
+Unit clock gate checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates that valid bits open, those of each lane's pipeline, each
+lane's clip and pack logic and the SFU, change nothing that the ports show.
+``tb/unit_gate_checks.sv`` therefore binds a check into every instance of the
+clock gate cell ``ICGx1_ASAP7_75t_L`` and picks these gates by instance name,
+so it finds them both in the RTL and in the flattened netlist that the mutant
+check simulates. At every ``clk`` edge it judges the enable that the gate
+takes for that edge, ``ENA`` or ``SE``, in windows that the testbench sets
+from its own traffic. A run also fails when the bind finds fewer than four
+such gates, so a renamed cell or instance can't leave the checks empty.
+
+.. table:: Clock gate windows
+
+   =============================================  ============================  ========
+   Window                                         Gates                         Required
+   =============================================  ============================  ========
+   16 cycles after the power-on reset, and the    Lanes, clip and pack, SFU     Closed
+   64 cycles after the last record of a replay
+   ``+test=workload`` after the power-on reset    SFU                           Closed
+   (the throughput program has no SFU word)
+   ``rst_n`` low, from cycle 9                    SFU                           Open
+   =============================================  ============================  ========
+
+The checks run as an extra bench of the sign-off configuration, the main
+testbench with this file added and ``+test=workload`` as its run. The main
+testbench itself keeps to the ports, because sign-off's design check refuses a
+bench that reaches into the design, and a bind counts as reaching in. An extra
+bench counts for the mutant and coverage checks, but not at a release.
+
+The checks pass on the design in every run of the testbench. They fail on a
+copy of the RTL whose lane gates have their test enable inverted (a lane gate
+open in the 16 cycles after the power-on reset) and on one whose SFU gate
+lacks the reset term (the SFU gate closed while ``rst_n`` is low). The count
+fails on a copy of the checks that looks for other instance names, with 0
+gates found.
+
 Running
 ~~~~~~~
 
@@ -371,7 +485,7 @@ You run the testbench through sign-off, from the project's root::
    signoff run signoff/medellin_ge.toml --only design,bench
 
 The build takes about eight minutes, and the twelve runs together take about
-one second of processor time for about 112,000 simulated cycles. The log of
+one second of processor time for about 127,000 simulated cycles. The log of
 each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
@@ -385,22 +499,35 @@ batch, divided by the 192 vertices per lane of the first three batches. The
 run also prints the cycles of each full batch, so that a cost at the batch
 boundary shows by itself. An earlier form, from the first record to the last
 divided by 288, let a boundary cost hide behind the fill of the pipeline and
-the short last batch.
+the short last batch. The run fails when the figure exceeds the 16 cycles of
+the specification.
 
-The mutant check runs with ``--only mutants``. Three kinds of mutant change
-nothing that the ports can show, so no run catches them:
+The sign-off fault ``tests/faults/extra_word_per_batch.patch`` makes the last
+pair of every batch issue one word past ``LOOP_END``. Each full batch then
+takes 1,025 cycles instead of 1,024, the figure reads 16.02 and the workload
+run fails (``signoff run signoff/medellin_ge.toml --only faults``, 1 of 1
+items passed). The fault names the workload run and not the throughput goal,
+because sign-off does not accept the goals check as the check that catches a
+fault.
+
+The mutant check runs with ``--only mutants``. Two kinds of mutant change
+nothing that the ports can show, so the main testbench can't catch them:
 
 * A lane's pipeline clock gate forced open. Every lane register that an active
   word uses is loaded while the lane holds that word, and the index register
   has its own load enable, so the extra clock edges only load values of
   inactive words, which no write, record or SFU operand takes.
-* A write enable of a register-file copy held high. The write mask is zero
-  whenever neither W nor the SFU writes, because the SFU's write lane is zero
-  while its write valid is low.
 * The SFU clock gate left closed during a core reset. The gate is closed only
   while the SFU is idle, and then its control flip-flops already hold their
   reset values. The open gate matters only for a power-up state with the SFU
   idle but its control flip-flops set, which no port can produce.
+
+The unit clock gate checks catch both. With them, the draw of the current RTL
+loses 1 of 30 mutants over all modules and none of 20 in control logic,
+against 3 of 30 by the main testbench alone. The survivor is a write enable of
+a register-file copy held high. The write mask is zero whenever neither W nor
+the SFU writes, because the SFU's write lane is zero while its write valid is
+low, so the held enable writes nothing.
 
 Coverage runs with ``--only coverage``. The twelve runs reach 99.2% of the
 RTL's lines and 98.3% of its branches (whole sign-off run of
@@ -416,8 +543,9 @@ What is not checked
 * A write of 1 to a sticky bit on the edge at which the bit is set, since that
   edge can't be placed from the ports.
 * The wrap of ``VERTEX_COUNT`` at 2^32.
-* Clock gate enables that only stop idle logic, as listed above for the
-  mutants.
+* A lane's clock gates while a batch holds no vertex for that lane. The unit
+  clock gate checks judge only the idle windows.
+* A register-file write enable held high, as listed above for the mutants.
 * A ``vtx_last`` beat inside a vertex, whose other beats read unspecified data.
 * Lane counts other than the default. The testbench reads ``CONFIG.LANES`` and
   refuses a case made for another count.

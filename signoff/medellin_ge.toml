@@ -67,3 +67,16 @@ reason = "scan flops are swapped in and stitched into eight chains after global 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and microcode half is a 32-bit word, so the slave decodes word addresses and ignores the byte offset"
+
+# Faults of this design
+[[fault]]
+patch = "tests/faults/extra_word_per_batch.patch"
+fails = "bench:run/test=workload"
+
+# Unit clock gates, judged at the gate cells through a bind, which the main bench may not use
+[[extra_bench]]
+top = "medellin_ge_tb"
+files = ["macros/fakeram_256x64.sv", "macros/fakeram_256x128.sv", "macros/fakeram7_64x256.sv", "macros/fakeregfile_64x64.sv", "tb/medellin_ge_tb.sv", "tb/unit_gate_checks.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]

@@ -363,8 +363,10 @@
       return;
     end
 
-    // No record may follow the last one
+    // No record may follow the last one, and every unit is idle
+    units_idle = 1'b1;
     idle(64);
+    units_idle = 1'b0;
     wait (!hold_final_checks);
 
     // Check STATUS and VERTEX_COUNT

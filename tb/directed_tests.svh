@@ -9,6 +9,9 @@
   localparam int PARTIAL_START = 400;
   localparam int PARTIAL_WORDS = 128;
 
+  // Sustained position transform with clip test, cycles per vertex and lane
+  localparam real LANE_CYCLES_LIMIT = 16.0;
+
   // FP32 value of a small integer
   function automatic logic [31:0] float_of(input int value);
     int magnitude;
@@ -354,6 +357,7 @@
     int last_start;
     int draws;
     real lane_cycles;
+    sfu_unused = 1'b1;
     replay_case("workload", STEADY);
 
     // Time whole batches only, from the first record of the first batch to the first record of the last full one
@@ -379,6 +383,10 @@
                            record_cycles[batch * batch_records] - record_cycles[(batch - 1) * batch_records]));
       end
       $display("FIGURE lane_cycles_per_vertex %0.2f", lane_cycles);
+      if (lane_cycles > LANE_CYCLES_LIMIT) begin
+        fail($sformatf("the workload takes %0.4f cycles per vertex and lane, the specification allows %0.1f", lane_cycles,
+                       LANE_CYCLES_LIMIT));
+      end
     end
   endtask
 
@@ -1068,6 +1076,8 @@
       fail("the core reset did not stop the lighting case");
     end
     reset_write_phases();
+    progress("single accesses against the assertion and the release of rst_n");
+    reset_against_accesses();
     reset_first_cycle_access();
     progress("core reset with SFU words in flight");
     reset_in_sfu_traffic();
@@ -1521,4 +1531,9 @@
       lanes = int'(data);
     end
     progress($sformatf("out of reset, LANES %0d", lanes));
+
+    // Keep the engine idle for a while, with every unit gate closed
+    units_idle = 1'b1;
+    idle(16);
+    units_idle = 1'b0;
   endtask

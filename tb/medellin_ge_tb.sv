@@ -279,6 +279,10 @@ module medellin_ge_tb;
     end
   end
 
+  // Windows in which the unit clock gates must be closed, judged by the checks in unit_gate_checks.sv
+  bit units_idle = 1'b0;
+  bit sfu_unused = 1'b0;
+
   // Expected output records, {out_last, out_data}
   logic [256:0] expected_queue[$];
   string output_label = "";
@@ -369,6 +373,7 @@ module medellin_ge_tb;
   `include "axi_master.svh"
   `include "case_replay.svh"
   `include "directed_tests.svh"
+  `include "core_reset_timing.svh"
 
   // Stop a run that hangs
   longint watchdog_cycles = 100000;

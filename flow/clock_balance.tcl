@@ -316,3 +316,66 @@ proc hang_macros {lead} {
     }
   }
 }
+
+# Split each tree net whose edge at its loads is slower than the target into two halves, each
+# driven by a new buffer at its loads' centre. The tree builder leaves a few branch nets with
+# 15 to 20 leaf buffers over a wide area, and their routed edge then breaks the slew limit.
+proc split_slow_clock_nets {target_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend loads $iterm
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $target_ps || [llength $loads] < 4 || $driver eq ""
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+
+    # Cut the loads across the longer side of their box
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+    set half [expr {[llength $keyed] / 2}]
+    foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+      set name "clkbuf_split_$split"
+      set buffer [odb::dbInst_create $block $master $name]
+      set part_net [odb::dbNet_create $block "clknet_split_$split"]
+      $part_net setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach pair $part {
+        set iterm [lindex $pair 1]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $part_net
+      $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+    puts [format "clock: split %s, %d loads at %.1f ps" [$net getName] [llength $loads] $worst]
+  }
+  return $split
+}

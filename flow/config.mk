@@ -9,11 +9,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The routed block of the outline's first build missed by 3.2 ps of setup on a path left at +0.2 ps
 # at global route. The setup margin covers that and leaves the ECO's hold buffers room on the paths
-# that they lengthen. A hold margin of 20 ps took 7,377 hold buffers (8.0% of the cell area) against
-# 4,515 at 5 ps, where the repair after routing needs one buffer on each of about 85 endpoints, so the
-# hold margin stays at 5 ps and the routed repair takes the rest.
+# that they lengthen. On the 35 endpoints that missed hold at FF after routing with a 5 ps margin, the
+# routed slack was up to 21.7 ps below the global route's (median 12.2 ps), so hold is repaired to
+# 22 ps there. The repair after routing, which would need one buffer an endpoint, cannot route its
+# changes alone (runs/route-repair-second.rst).
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 22
 export SLEW_MARGIN = 30
 
 # Floorplan
@@ -32,7 +33,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export PLACE_DENSITY ?= 0.55
 export SKIP_REPORT_METRICS ?= 1

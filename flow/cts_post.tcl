@@ -9,6 +9,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_balance built
 
+# Split the branch nets whose edges are slow, so that the routed tree meets the data nets' limits
+puts "clock: [split_slow_clock_nets 100] buffers added on slow branch nets"
+global_connect
+estimate_parasitics -placement
+report_balance split
+
 # Line the gated branches up with the free registers
 balance_gates
 estimate_parasitics -placement

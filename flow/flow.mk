@@ -29,7 +29,8 @@ FLOW_RTL = $(shell flow/design_files.py $(FLOW_DESIGN_JSON))
 SYNTH_INPUTS = $(FLOW_RTL) flow/synth.mk flow/design_files.py constraints/func.sdc
 FLOORPLAN_INPUTS = flow/synth.mk flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pdn.tcl constraints/func.sdc
-GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+  flow/global_place_post.tcl flow/place_ports.tcl
 PLACE_INPUTS = flow/config.mk flow/place.tcl
 CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.tcl
@@ -37,7 +38,7 @@ FINAL_INPUTS = flow/config.mk flow/route.tcl flow/final.tcl
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
-.PHONY: flow-stage-timing flow-route-picture flow-margin-timing flow-route-repair
+.PHONY: flow-stage-timing flow-route-picture flow-margin-timing flow-route-repair-test
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -97,9 +98,58 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
+# Repair of a routed block, for the ECO: the hold endpoints of each corner in a session of its own,
+# then the repair and a detailed route of the changed block. The start is named from the variant's
+# results folder, as the flow's loader reads it.
+REPAIR_START ?= 5_3_fillcell.odb
+REPAIR_START_SDC ?= 5_1_grt.sdc
+REPAIR_SDC ?= $(CURDIR)/constraints/func.sdc
+REPAIR_SETUP_MARGIN_PS ?= 10
+REPAIR_HOLD_MARGIN_PS ?= 3
+REPAIR_GUIDES ?= all
+REPAIR_WIRES ?= all
+REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
+  REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
+  REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=1 REPAIR_SLEW_MARGIN=10 REPAIR_SETUP=1 \
+  REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
+  REPAIR_WIRES=$(REPAIR_WIRES)
+REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
+
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	@echo "flow: final views and GDS"
 	$(ORFS) do-finish do-gds
+	touch $@
+
+# Production-stepping ECO: the routed repair with the ECO's margins, on a copy of the base's final
+# database in a variant of its own, then the final step and the GDS there
+ECO_VARIANT = eco
+ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
+ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
+ECO_INPUTS = flow/config.mk flow/route.tcl flow/route_repair.tcl flow/final.tcl constraints/func.sdc eco/margins.sdc
+ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
+  REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
+  REPAIR_SETUP_MARGIN_PS=5 --eval
+ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
+  RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
+ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
+  REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_route.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
+
+$(eval $(call flow_hash,eco,$(ECO_INPUTS),final))
+
+.PHONY: eco
+eco: $(FLOW_STAMPS)/eco.done
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/final.done
+	@echo "flow: production-stepping ECO on the base's final database"
+	rm -rf $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS)
+	mkdir -p $(ECO_FLOW_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/eco_start.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_FLOW_RESULTS)/5_route.sdc
+	for corner in fast slow; do $(ECO_LIST)$$corner || exit 1; done
+	$(ECO_APPLY)
+	grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_repair.log
+	$(ECO_STEP) 'eco-step: ; $$(ORFS) do-finish do-gds' eco-step
 	touch $@
 
 # Checks run in CI
@@ -169,19 +219,14 @@ flow-margin-timing:
 	  PARASITICS=$(FLOW_MARGIN_PARASITICS) SPEF_FILE=$(abspath $(FLOW_MARGIN_SPEF)) CORNERS='$(FLOW_MARGIN_CORNER)' \
 	  HOLD_UNCERTAINTY_PS=10 MAX_TRANSITION_PS=125 RUN_LOG_NAME_STEM=margins_$(FLOW_MARGIN_STAGE)_$(FLOW_MARGIN_CORNER)
 
-# Repair of the routed block in a variant of its own, from the base's detailed route: the hold
-# endpoints of each corner in a session of its own, then one repair and an incremental route
-FLOW_REPAIR_VARIANT ?= repair
+# Small test of the routed repair: ten hold buffers and nothing else, in a variant of its own
+FLOW_REPAIR_VARIANT ?= repairtest
 FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(FLOW_REPAIR_VARIANT)
-flow-route-repair:
-	@echo "flow: repair of the routed block in variant $(FLOW_REPAIR_VARIANT)"
+flow-route-repair-test:
+	@echo "flow: small repair test in variant $(FLOW_REPAIR_VARIANT)"
 	mkdir -p $(FLOW_REPAIR_RESULTS)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_REPAIR_RESULTS)/
-	for corner in fast slow; do \
-	  $(MAKE) --no-print-directory --eval 'repair-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-	    RUN_LOG_NAME_STEM=repair_list_'$$corner repair-step FLOW_VARIANT=$(FLOW_REPAIR_VARIANT) CORNERS=$$corner \
-	    REPAIR_STEP=list REPAIR_LIST_CORNER=$$corner REPAIR_HOLD_MARGIN_PS=3 || exit 1; \
-	done
-	$(MAKE) --no-print-directory --eval 'repair-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=repair_apply' repair-step FLOW_VARIANT=$(FLOW_REPAIR_VARIANT) REPAIR_STEP=apply \
-	  REPAIR_LIST_CORNER=none REPAIR_LIST_CORNERS='fast slow'
+	cp $(FLOW_RESULTS)/repair_hold_fast.txt $(FLOW_RESULTS)/repair_hold_slow.txt $(FLOW_REPAIR_RESULTS)/
+	$(MAKE) --no-print-directory --eval 'repair-test: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
+	  REPAIR_OUT=$(abspath $(FLOW_REPAIR_RESULTS))/5_route.odb REPAIR_HOLD_LIMIT=10 REPAIR_DESIGN=0 REPAIR_SETUP=0 \
+	  RUN_LOG_NAME_STEM=5_4_repair_test' repair-test FLOW_VARIANT=$(FLOW_REPAIR_VARIANT) \
+	  REPAIR_START=../$(FLOW_VARIANT)/5_3_fillcell.odb REPAIR_START_SDC=../$(FLOW_VARIANT)/5_1_grt.sdc

@@ -4,3 +4,7 @@
 # flow's own drop analysis can run on the supply mesh
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Free scan_mode for repair_design, as at placement. Under case analysis its net keeps the edge
+# that the placement estimate gave, which global routing shows at about 197 ps at SS.
+unset_case_analysis [get_ports scan_mode]

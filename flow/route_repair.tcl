@@ -1,43 +1,58 @@
-# Repair after detailed routing
+# Repair of a routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(REPAIR_START) $::env(REPAIR_START_SDC)
 source [file join [file dirname [info script]] route.tcl]
+set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+foreach sdc $::env(REPAIR_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
+set start_time [clock seconds]
 
-# Extract the routed wires
-proc extract_routed {} {
+# Extract the routed wires for the loaded corners
+proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_2_route.spef]
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-extract_routed
-set hold_list [file join $::env(RESULTS_DIR) 5_2_route_hold_$::env(REPAIR_LIST_CORNER).txt]
 
 # List the hold endpoints of one corner, alone in its session. With both corners loaded, axi_clk
 # takes the slow latency up to its gate at the fast corner too, so hold is judged one corner a session.
 if {$::env(REPAIR_STEP) eq "list"} {
-  set margin [expr {$::env(REPAIR_HOLD_MARGIN_PS) * 1e-12}]
+  if {[llength $::env(CORNERS)] != 1} {
+    error "repair: list hold endpoints at one corner, not '$::env(CORNERS)'"
+  }
+  extract_routed repair_list_$::env(CORNERS)
   set found 0
-  set out [open $hold_list w]
+  set out [open [file join $::env(RESULTS_DIR) repair_hold_$::env(CORNERS).txt] w]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin] {
+      -slack_max $::env(REPAIR_HOLD_MARGIN_PS)] {
     puts $out [format "%s %.1f" [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]]
     incr found
   }
   close $out
   puts "repair: $found hold endpoints under $::env(REPAIR_HOLD_MARGIN_PS) ps at $::env(CORNERS)"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
   exit
 }
 
-# Note each net's pins, with their cells and places, to find the nets that the repair touches
+# Note every instance's master and place, and every net's pins and wire
+proc instance_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -47,24 +62,94 @@ proc net_pins {} {
     set terms {}
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      lappend terms "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+      lappend terms "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
 }
+
+proc net_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    dict set wires [$net getName] [list [$wire getLength] [$wire length] [$wire count]]
+  }
+  return $wires
+}
+
+# Take out the fill and decap cells, so that new cells find free sites
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  dict set fill_masters $name 1
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "repair: $removed fill and decap cells removed"
+
+set states_before [instance_states]
 set pins_before [net_pins]
+set wires_before [net_wires]
+
+# Keep the clock network, macros and flops as they are
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [get_nets -quiet [$net getName]]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set_dont_touch [get_cells [[$term getInst] getName]]
+        incr kept
+      }
+    }
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+  } elseif {[regexp {^(SDFH|DFF|DHL|DLL|ASYNC)} [$master getName]]} {
+    lappend flops [$inst getName]
+  }
+}
+puts "repair: $kept clock and macro instances and [llength $flops] flops kept from change"
+
+# Keep flops from resizing, except while buffers go in front of their pins, which dont_touch refuses
+proc keep_flops {keep} {
+  foreach name $::flops {
+    if {$keep} {
+      set_dont_touch [get_cells $name]
+    } else {
+      unset_dont_touch [get_cells $name]
+    }
+  }
+}
+keep_flops 1
+extract_routed repair_start
 
 # Open the global routes for changes
 source $::env(PLATFORM_DIR)/fastroute.tcl
+puts "repair: global routes loaded: [grt::have_routes]"
 global_route -start_incremental
-set changed 0
 
 # Repair slew and load on the routed parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+if {$::env(REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+}
 
-# Buffer every output port that a register drives straight
-foreach bterm [[ord::get_db_block] getBTerms] {
+# Buffer every output port that a register or logic gate drives straight
+set port_buffers 0
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
     continue
@@ -75,26 +160,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       lappend drivers [$term getInst]
     }
   }
-  if {[llength $drivers] != 1 || [get_property [get_lib_cells -of_objects [get_cells [[lindex $drivers 0] getName]]] is_buffer]} {
+  if {[llength $drivers] != 1 || [regexp {^BUF} [[[lindex $drivers 0] getMaster] getName]]} {
     continue
   }
   regsub -all {[][]} [$bterm getName] _ base
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name eco_port_$base \
-    -net_name eco_port_net_$base
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name repair_port_$base \
+    -net_name repair_port_net_$base
   puts "repair: buffer on [$bterm getName]"
-  incr changed
+  incr port_buffers
 }
 
 # Delay each listed hold endpoint by one buffer on its own pin
-set count 0
+keep_flops 0
+set hold_buffers 0
+set limit $::env(REPAIR_HOLD_LIMIT)
 foreach corner $::env(REPAIR_LIST_CORNERS) {
-  set file [file join $::env(RESULTS_DIR) 5_2_route_hold_$corner.txt]
+  set file [file join $::env(RESULTS_DIR) repair_hold_$corner.txt]
   if {![file exists $file]} {
     error "repair: no hold list $file"
   }
-  foreach line [split [string trim [read [open $file]]] "\n"] {
+  set lines [split [string trim [read [open $file]]] "\n"]
+  foreach line $lines {
     set pin_name [lindex $line 0]
-    if {$pin_name eq "" || [info exists delayed($pin_name)]} {
+    if {$pin_name eq "" || [info exists delayed($pin_name)] || ($limit > 0 && $hold_buffers >= $limit)} {
       continue
     }
     set delayed($pin_name) 1
@@ -102,25 +190,71 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
     if {[llength $pin] != 1} {
       error "repair: hold endpoint $pin_name not found"
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$count \
-      -net_name eco_hold_net_$count
-    incr count
+    insert_buffer -buffer_cell $::env(REPAIR_HOLD_CELL) -load_pins $pin -buffer_name hold_routed_$hold_buffers \
+      -net_name hold_routed_net_$hold_buffers
+    incr hold_buffers
   }
 }
-puts "repair: $count hold buffers, $changed port buffers"
+keep_flops 1
+puts "repair: $hold_buffers hold buffers, $port_buffers port buffers"
 
-# Repair setup with both corners loaded, keeping the hold buffers
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# Repair setup, keeping the hold buffers
+if {$::env(REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
+}
 
-# Legalize the new cells, and clear the wires of every net whose pins changed or moved
+# Find the new and the resized cells
+set new_cells 0
+set resized_cells 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $states_before $name]} {
+    incr new_cells
+    dict set changed_cells $name 1
+  } elseif {[lindex [dict get $states_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized_cells
+    dict set changed_cells $name 1
+  }
+}
+set removed_cells 0
+dict for {name state} $states_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before]"
+
+# Legalize the new and resized cells alone
+set statuses {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_cells [$inst getName]]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
 check_placement -verbose
+
+set moved 0
+dict for {name state} $states_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lrange $state 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+puts "repair: $moved cells of the start moved"
+
+# Clear the wires of every net whose pins changed or moved
 set cleared 0
 dict for {name terms} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
     continue
   }
-  set wire [[[ord::get_db_block] findNet $name] getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
@@ -128,14 +262,79 @@ dict for {name terms} [net_pins] {
 }
 puts "repair: wires of $cleared changed nets cleared"
 
+# Clear every other signal wire too when asked. With the other wires in place the detailed router
+# still starts a full pass, and stood at over 700,000 violations and 25 GB a third of the way in.
+if {$::env(REPAIR_WIRES) eq "all"} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "repair: every signal wire cleared, $cleared in all"
+}
+
 # Route the changed nets
-global_route -end_incremental
+global_route -end_incremental -verbose
+
+# Leave guides on the changed nets alone, so that the detailed router keeps every other wire
+set changed_nets {}
+dict for {name terms} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    dict set changed_nets $name 1
+  }
+}
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $changed_nets [$net getName]]} {
+    incr guided
+  } elseif {$::env(REPAIR_GUIDES) eq "changed"} {
+    $net clearGuides
+  }
+}
+puts "repair: $guided changed nets, guides kept on $::env(REPAIR_GUIDES) nets"
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_repair_drc.rpt -droute_end_iter 64 -verbose 1
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+set route_start [clock seconds]
+set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[env_var_exists_and_non_empty REPAIR_STEPS]} {
+  detailed_route {*}$route_args -single_step_dr
+  foreach step $::env(REPAIR_STEPS) {
+    puts "repair: detailed route step $step"
+    drt::detailed_route_step_drt {*}[split $step ,]
+  }
+  drt::step_end
+} else {
+  detailed_route {*}$route_args
+}
+puts "repair: detailed route took [expr {[clock seconds] - $route_start}] s"
+
+# Count the nets whose wires the router changed
+set rerouted 0
+set wires_after [net_wires]
+dict for {name wire} $wires_after {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+    incr rerouted
+  }
+}
+puts "repair: $rerouted nets rerouted, $cleared of them cleared by the repair"
+
+# Fill again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(REPAIR_OUT)
 
 # Report the repaired block
-extract_routed
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+extract_routed repair_end
+report_check_types -max_slew -max_capacitance -violators -digits 1
+puts "repair: done in [expr {[clock seconds] - $start_time}] s"

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/medellin_ge.toml
+SIGNOFF_ECO := signoff run signoff/medellin_ge_eco.toml
 CI_CHECKS ?= lock,design,bench
 
 .PHONY: all ci ci-units ci-signoff ci-mutants ci-coverage signoff
@@ -15,6 +16,7 @@ all: ci
 -include tests/checks.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # Unit benches and the model's self-test
 ci-units: model-test unit-fma unit-sfu
@@ -38,13 +40,24 @@ ci-coverage:
 ci:
 	$(MAKE) --no-print-directory -j5 ci-units ci-signoff ci-mutants ci-coverage ci-flow
 
-# Whole sign-off: the layout to GDS, the sign-off command, the project's own checks and the views
+# Whole sign-off of both revisions: the base to GDS, its sign-off and checks, then the ECO on the
+# base's final database, its sign-off and checks, and the views of both
 signoff: final
 	@status=0; \
-	echo "signoff: signoff run, every check"; \
+	echo "signoff: base, signoff run, every check"; \
 	$(SIGNOFF) --out build/signoff || status=1; \
-	echo "signoff: project checks"; \
+	echo "signoff: base, project checks"; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	echo "signoff: production-stepping ECO"; \
+	if $(MAKE) --no-print-directory eco; then \
+	  echo "signoff: ECO, signoff run, every check"; \
+	  $(SIGNOFF_ECO) --out build/signoff-eco || status=1; \
+	  echo "signoff: ECO, project checks"; \
+	  $(MAKE) --no-print-directory project-checks eco-checks CHECK_DB=$(FLOW_WORK)/results/asap7/medellin_ge/eco/6_final.odb \
+	    CHECK_SIGNOFF=build/signoff-eco CHECK_WORK=build/checks-eco || status=1; \
+	else \
+	  echo "signoff: the ECO stage failed"; status=1; \
+	fi; \
 	echo "signoff: hand-off views"; \
 	$(MAKE) --no-print-directory -j4 views || status=1; \
 	exit $$status

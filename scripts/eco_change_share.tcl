@@ -1,0 +1,96 @@
+# ECO share of added and resized instances
+
+proc abort {message} {
+  puts "eco change: $message"
+  puts "eco change: FAIL"
+  exit 1
+}
+
+proc input {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    abort "$name is not set"
+  }
+  return $::env($name)
+}
+
+# Give each instance's master by name, physical-only cells aside
+proc masters {path} {
+  if {![file readable $path]} {
+    abort "missing file $path"
+  }
+  set db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $db $path} message]} {
+    abort "can't read $path: $message"
+  }
+  set chip [$db getChip]
+  if {$chip eq "NULL"} {
+    abort "no design in $path"
+  }
+  set masters {}
+  foreach inst [[$chip getBlock] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    dict set masters [$inst getName] $master
+  }
+  odb::dbDatabase_destroy $db
+  return $masters
+}
+
+set limit [input ECO_CHANGE_MAX_PCT]
+
+# Read both databases
+puts "eco change: base [input BASE_DB]"
+set base [masters $::env(BASE_DB)]
+puts "eco change: ECO [input ECO_DB]"
+set eco [masters $::env(ECO_DB)]
+puts "eco change: tap, filler and decap cells are left out of both counts"
+if {[dict size $base] == 0} {
+  abort "the base has no instances"
+}
+
+# Sort the ECO's instances against the base's
+set added {}
+set resized {}
+set removed 0
+dict for {name master} $eco {
+  if {![dict exists $base $name]} {
+    dict incr added $master
+  } elseif {[dict get $base $name] ne $master} {
+    dict incr resized "[dict get $base $name] to $master"
+  }
+}
+dict for {name master} $base {
+  if {![dict exists $eco $name]} {
+    incr removed
+  }
+}
+
+# Sum the changes and list them by master
+proc total {counts} {
+  set sum 0
+  foreach count [dict values $counts] {
+    incr sum $count
+  }
+  return $sum
+}
+set added_count [total $added]
+set resized_count [total $resized]
+foreach {label counts} [list added $added resized $resized] {
+  foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    puts "eco change: $label $count $master"
+  }
+}
+puts "eco change: $added_count added, $resized_count resized, $removed removed"
+
+# Hold the share to its limit
+set changed [expr {$added_count + $resized_count}]
+set share [expr {100.0 * $changed / [dict size $base]}]
+puts [format "eco change: %d of %d base instances added or resized (%.2f%%), limit %s%%" \
+  $changed [dict size $base] $share $limit]
+if {$share > $limit} {
+  puts "eco change: FAIL"
+  exit 1
+}
+puts "eco change: PASS"

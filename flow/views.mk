@@ -1,29 +1,57 @@
 # Medellin-GE hand-off views
 
-VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+# Revisions: the base for the first tapeout, the ECO for the production stepping
+VIEWS_REVISIONS = base eco
 VIEWS_DIR ?= build/views
+VIEWS_DB_base ?= $(FLOW_WORK)/results/asap7/medellin_ge/base/6_final.odb
+VIEWS_DB_eco ?= $(FLOW_WORK)/results/asap7/medellin_ge/eco/6_final.odb
+VIEWS_FUNC_SDC_base = constraints/func.sdc
+VIEWS_SHIFT_SDC_base = constraints/shift.sdc
+VIEWS_FUNC_SDC_eco = constraints/func.sdc eco/margins.sdc
+VIEWS_SHIFT_SDC_eco = constraints/shift.sdc eco/margins.sdc
+
+.PHONY: views views-check $(addprefix views-,$(VIEWS_REVISIONS)) $(addprefix views-check-,$(VIEWS_REVISIONS))
+.PHONY: views-revision views-revision-check
+
+views: $(addprefix views-,$(VIEWS_REVISIONS))
+
+views-check: $(addprefix views-check-,$(VIEWS_REVISIONS))
+
+# Each revision in a make of its own, into a folder of its own
+$(addprefix views-,$(VIEWS_REVISIONS)): views-%:
+	@echo "views: $* revision from $(VIEWS_DB_$*) into $(VIEWS_DIR)/$*"
+	$(MAKE) --no-print-directory VIEWS_REVISION=$* views-revision
+
+$(addprefix views-check-,$(VIEWS_REVISIONS)): views-check-%:
+	@echo "views: checks of the $* revision from $(VIEWS_DB_$*) in $(VIEWS_DIR)/$*"
+	$(MAKE) --no-print-directory VIEWS_REVISION=$* views-revision-check
+
+# One revision
+VIEWS_REVISION ?= base
+VIEWS_DB = $(VIEWS_DB_$(VIEWS_REVISION))
+VIEWS_OUT = $(VIEWS_DIR)/$(VIEWS_REVISION)
+VIEWS_FUNC_SDC = $(VIEWS_FUNC_SDC_$(VIEWS_REVISION))
+VIEWS_SHIFT_SDC = $(VIEWS_SHIFT_SDC_$(VIEWS_REVISION))
 VIEWS_PARASITICS ?= extraction
 VIEWS_OPENROAD = openroad -no_init -exit -threads 4
 
 VIEWS_GDS = $(basename $(VIEWS_DB)).gds
 VIEWS_CORNER_ss = slow
 VIEWS_CORNER_ff = fast
-VIEWS_PLATFORM = $(VIEWS_DIR)/platform.sh
-VIEWS_REFERENCE = $(VIEWS_DIR)/reference.txt
+VIEWS_PLATFORM = $(VIEWS_OUT)/platform.sh
+VIEWS_REFERENCE = $(VIEWS_OUT)/reference.txt
 VIEWS_WRITE = scripts/write_views.tcl $(VIEWS_PLATFORM)
 VIEWS_CHECK = scripts/check_views.tcl $(VIEWS_REFERENCE) $(VIEWS_PLATFORM)
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/medellin_ge,.gds .lef _ss.lib _ff.lib .v _pg.v _ss.spef _ff.spef .sdc _shift.sdc)
-VIEWS_CHECKS = $(addprefix $(VIEWS_DIR)/checks/,lef ss.lib ff.lib netlist netlist_pg ss.spef ff.spef)
+VIEWS_FILES = $(addprefix $(VIEWS_OUT)/medellin_ge,.gds .lef _ss.lib _ff.lib .v _pg.v _ss.spef _ff.spef .sdc _shift.sdc)
+VIEWS_CHECKS = $(addprefix $(VIEWS_OUT)/checks/,lef ss.lib ff.lib netlist netlist_pg ss.spef ff.spef)
 
-.PHONY: views views-check
+views-revision: $(VIEWS_FILES) views-revision-check
 
-views: $(VIEWS_FILES) views-check
-
-views-check: $(VIEWS_CHECKS)
+views-revision-check: $(VIEWS_CHECKS)
 
 $(VIEWS_DB) $(VIEWS_GDS):
-	@echo "views: $@ is missing, so the flow has not reached it"
+	@echo "views: FAIL $@ is missing, so the $(VIEWS_REVISION) revision has not been built that far"
 	@exit 1
 
 # Take the platform's file lists from ORFS, as the flow sees them. Replace the file only when
@@ -36,94 +64,96 @@ $(VIEWS_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/con
 	test `grep -c '="/' $@.tmp` -eq 7
 	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
-# Ports and cell counts that the checks compare with
+# Ports, cell counts and outline that the checks compare with
 $(VIEWS_REFERENCE): $(VIEWS_DB) $(VIEWS_WRITE)
-	@echo "views: reference ports and counts from $(VIEWS_DB)"
+	@echo "views: reference ports, counts and outline from $(VIEWS_DB)"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=reference DB=$(VIEWS_DB) OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/reference.log scripts/write_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/reference.log scripts/write_views.tcl
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/medellin_ge.gds: $(VIEWS_GDS)
+$(VIEWS_OUT)/medellin_ge.gds: $(VIEWS_GDS)
 	@echo "views: layout"
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/medellin_ge.lef: $(VIEWS_DB) $(VIEWS_WRITE)
+$(VIEWS_OUT)/medellin_ge.lef: $(VIEWS_DB) $(VIEWS_WRITE)
 	@echo "views: abstract"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=lef DB=$(VIEWS_DB) OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/lef.log scripts/write_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/lef.log scripts/write_views.tcl
 	mv $@.tmp $@
 
 # Netlists: logic only without supplies, and every cell with supplies
-$(VIEWS_DIR)/medellin_ge.v: $(VIEWS_DB) $(VIEWS_WRITE)
+$(VIEWS_OUT)/medellin_ge.v: $(VIEWS_DB) $(VIEWS_WRITE)
 	@echo "views: netlist"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist DB=$(VIEWS_DB) OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log scripts/write_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/netlist.log scripts/write_views.tcl
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/medellin_ge_pg.v: $(VIEWS_DB) $(VIEWS_WRITE)
+$(VIEWS_OUT)/medellin_ge_pg.v: $(VIEWS_DB) $(VIEWS_WRITE)
 	@echo "views: netlist with supplies"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist_pg DB=$(VIEWS_DB) OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/netlist_pg.log scripts/write_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/netlist_pg.log scripts/write_views.tcl
 	mv $@.tmp $@
 
 # Parasitics, one session a corner
-$(VIEWS_DIR)/medellin_ge_%.spef: $(VIEWS_DB) $(VIEWS_WRITE)
+$(VIEWS_OUT)/medellin_ge_%.spef: $(VIEWS_DB) $(VIEWS_WRITE)
 	@echo "views: $(VIEWS_PARASITICS) parasitics at $(VIEWS_CORNER_$*)"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=spef DB=$(VIEWS_DB) CORNER=$(VIEWS_CORNER_$*) \
 	  PARASITICS=$(VIEWS_PARASITICS) OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef_$*.log scripts/write_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/spef_$*.log scripts/write_views.tcl
 	mv $@.tmp $@
 
 # Time the model without the board's driver, which write_timing_model adds to every arc, and
 # with the AXI domain on clk, since the model holds no clock generated inside the block
-$(VIEWS_DIR)/timing_model.sdc: constraints/func.sdc
+$(VIEWS_OUT)/timing_model.sdc: $(VIEWS_FUNC_SDC)
 	@mkdir -p $(@D)
-	{ echo "# Generated by flow/views.mk from constraints/func.sdc, for write_timing_model only"; \
-	  sed -e '/^set_driving_cell/d' -e '/^create_generated_clock -name axi_clk /d' \
-	    -e '/get_clocks axi_clk\]$$/d' -e 's/at_mean_arrival axi_clk\]/at_mean_arrival clk]/' $<; } > $@.tmp
+	{ echo "# Generated by flow/views.mk from $(VIEWS_FUNC_SDC), for write_timing_model only"; \
+	  cat $^ | sed -e '/^set_driving_cell/d' -e '/^#.*axi_clk/d' -e '/^create_generated_clock -name axi_clk /d' \
+	    -e '/get_clocks axi_clk\]$$/d' -e 's/get_clocks {clk axi_clk}\]/get_clocks clk]/' \
+	    -e 's/at_mean_arrival axi_clk\]/at_mean_arrival clk]/'; } > $@.tmp
 	! grep -n -w -e set_driving_cell -e axi_clk $@.tmp
 	mv $@.tmp $@
 
 # Timing models, one session a corner with only that corner's Liberty
-$(VIEWS_DIR)/medellin_ge_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/medellin_ge_%.spef $(VIEWS_DIR)/timing_model.sdc $(VIEWS_WRITE)
+$(VIEWS_OUT)/medellin_ge_%.lib: $(VIEWS_DB) $(VIEWS_OUT)/medellin_ge_%.spef $(VIEWS_OUT)/timing_model.sdc $(VIEWS_WRITE)
 	@echo "views: timing model at $(VIEWS_CORNER_$*)"
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=lib DB=$(VIEWS_DB) CORNER=$(VIEWS_CORNER_$*) SUFFIX=$* \
-	  SPEF=$(VIEWS_DIR)/medellin_ge_$*.spef SDC=$(VIEWS_DIR)/timing_model.sdc OUT=$@.tmp \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/lib_$*.log scripts/write_views.tcl
+	  SPEF=$(VIEWS_OUT)/medellin_ge_$*.spef SDC=$(VIEWS_OUT)/timing_model.sdc OUT=$@.tmp \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/lib_$*.log scripts/write_views.tcl
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/medellin_ge.sdc: constraints/func.sdc
+# Constraints by mode, the ECO's margins read after the base's
+$(VIEWS_OUT)/medellin_ge.sdc: $(VIEWS_FUNC_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 
-$(VIEWS_DIR)/medellin_ge_shift.sdc: constraints/shift.sdc
+$(VIEWS_OUT)/medellin_ge_shift.sdc: $(VIEWS_SHIFT_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 
 # Read-back checks, each stamped when it passes
-$(VIEWS_DIR)/checks/lef: $(VIEWS_DIR)/medellin_ge.lef $(VIEWS_CHECK)
+$(VIEWS_OUT)/checks/lef: $(VIEWS_OUT)/medellin_ge.lef $(VIEWS_CHECK)
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=lef FILE=$< REFERENCE=$(VIEWS_REFERENCE) \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_lef.log scripts/check_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/check_lef.log scripts/check_views.tcl
 	touch $@
 
-$(VIEWS_DIR)/checks/%.lib: $(VIEWS_DIR)/medellin_ge_%.lib $(VIEWS_CHECK)
+$(VIEWS_OUT)/checks/%.lib: $(VIEWS_OUT)/medellin_ge_%.lib $(VIEWS_CHECK)
 	. $(abspath $(VIEWS_PLATFORM)) && VIEW=lib FILE=$< REFERENCE=$(VIEWS_REFERENCE) \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_lib_$*.log scripts/check_views.tcl
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/check_lib_$*.log scripts/check_views.tcl
 	touch $@
 
-$(VIEWS_DIR)/checks/netlist: $(VIEWS_DIR)/medellin_ge.v $(VIEWS_DIR)/medellin_ge.sdc $(VIEWS_CHECK)
-	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist FILE=$< CORNER=slow SDC=$(VIEWS_DIR)/medellin_ge.sdc \
-	  REFERENCE=$(VIEWS_REFERENCE) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_netlist.log scripts/check_views.tcl
+$(VIEWS_OUT)/checks/netlist: $(VIEWS_OUT)/medellin_ge.v $(VIEWS_OUT)/medellin_ge.sdc $(VIEWS_CHECK)
+	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist FILE=$< CORNER=slow SDC=$(VIEWS_OUT)/medellin_ge.sdc \
+	  REFERENCE=$(VIEWS_REFERENCE) $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/check_netlist.log scripts/check_views.tcl
 	touch $@
 
-$(VIEWS_DIR)/checks/netlist_pg: $(VIEWS_DIR)/medellin_ge_pg.v $(VIEWS_DIR)/medellin_ge_shift.sdc $(VIEWS_CHECK)
-	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist_pg FILE=$< CORNER=slow SDC=$(VIEWS_DIR)/medellin_ge_shift.sdc \
-	  REFERENCE=$(VIEWS_REFERENCE) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_netlist_pg.log scripts/check_views.tcl
+$(VIEWS_OUT)/checks/netlist_pg: $(VIEWS_OUT)/medellin_ge_pg.v $(VIEWS_OUT)/medellin_ge_shift.sdc $(VIEWS_CHECK)
+	. $(abspath $(VIEWS_PLATFORM)) && VIEW=netlist_pg FILE=$< CORNER=slow SDC=$(VIEWS_OUT)/medellin_ge_shift.sdc \
+	  REFERENCE=$(VIEWS_REFERENCE) $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/check_netlist_pg.log scripts/check_views.tcl
 	touch $@
 
-$(VIEWS_DIR)/checks/%.spef: $(VIEWS_DIR)/medellin_ge_%.spef $(VIEWS_DIR)/medellin_ge.v $(VIEWS_DIR)/medellin_ge.sdc $(VIEWS_CHECK)
-	. $(abspath $(VIEWS_PLATFORM)) && VIEW=spef FILE=$< NETLIST=$(VIEWS_DIR)/medellin_ge.v CORNER=$(VIEWS_CORNER_$*) \
-	  SDC=$(VIEWS_DIR)/medellin_ge.sdc REFERENCE=$(VIEWS_REFERENCE) \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_spef_$*.log scripts/check_views.tcl
+$(VIEWS_OUT)/checks/%.spef: $(VIEWS_OUT)/medellin_ge_%.spef $(VIEWS_OUT)/medellin_ge.v $(VIEWS_OUT)/medellin_ge.sdc $(VIEWS_CHECK)
+	. $(abspath $(VIEWS_PLATFORM)) && VIEW=spef FILE=$< NETLIST=$(VIEWS_OUT)/medellin_ge.v CORNER=$(VIEWS_CORNER_$*) \
+	  SDC=$(VIEWS_OUT)/medellin_ge.sdc REFERENCE=$(VIEWS_REFERENCE) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/logs/check_spef_$*.log scripts/check_views.tcl
 	touch $@

@@ -53,3 +53,58 @@ Not tried on a bad input: the utilization band, a row in the notch or near
 a macro, a signal wire on M8 or M9 (there are no wires before routing), and
 a chain that ends on a synchronizer, which cannot occur while the
 synchronizer flops stay plain.
+
+ECO checks
+----------
+
+The three checks of ``eco/eco.mk`` were run on a routed base database
+(``6_final.odb`` of a rebuild from a clean checkout), since no ECO database
+exists yet. With a copy of it named as both ``ECO_BASE_DB`` and ``ECO_DB``,
+``make -f eco/eco.mk eco-checks`` passed::
+
+   eco change: 0 of 54629 base instances added or resized (0.00%), limit 4%
+   eco hold: 538.7 um2 of 6761.2 um2 cell area (7.97%), limit under 10%
+   eco frozen: 0 of 6032 frozen cells and 0 of 437 clock nets changed, limit 0
+
+Each check was then given a copy of the database, changed by a short
+OpenROAD script, as the ECO. The first copy had one scan flop moved by one
+site, one leaf clock buffer turned from BUFx24 into BUFx16f, and a second
+flop's clock pin moved behind a new buffer, ``hold_clock_test``.
+``scripts/eco_frozen_cells.tcl`` exited with 1::
+
+   FAIL clock clkbuf_leaf_19_sfu_clk is resized from BUFx24_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   FAIL register gen_lane\[0\].u_clip_pack.gen_word\[0\].gen_data.gen_part\[0\].stored_value\[0\]$_DFFE_PP_ is moved from (136.998, 16.200) R0 to (137.052, 16.200) R0
+   FAIL clock hold_clock_test (BUFx2_ASAP7_75t_R) is added
+   FAIL clock net clknet_leaf_23_gen_lane\[0\].u_clip_pack.record_clk differs in its pins, 1 gone and 1 new (hold_clock_test/A)
+   FAIL clock net hold_clock_test_net is added
+   eco frozen: 3 of 6032 frozen cells and 2 of 437 clock nets changed, limit 0
+   eco frozen: FAIL
+
+The second copy had 2,300 buffers and inverters turned from x2 into x3.
+``scripts/eco_change_share.tcl``::
+
+   eco change: resized 1615 BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R
+   eco change: resized 658 INVx2_ASAP7_75t_R to INVx3_ASAP7_75t_R
+   eco change: 0 added, 2300 resized, 0 removed
+   eco change: 2300 of 54629 base instances added or resized (4.21%), limit 4%
+   eco change: FAIL
+
+The third copy had 700 unconnected BUFx12f added under the names
+``hold_extra_*``. ``scripts/eco_hold_share.tcl``::
+
+   eco hold: 8077 hold buffers, 7377 of the base's and 700 of the ECO's
+   eco hold: 722.4 um2 of 6944.9 um2 cell area (10.40%), limit under 10%
+   eco hold: FAIL
+
+A fourth copy had a constant-bank macro moved by 2.16 um and the SFU's
+clock gate removed. ``scripts/eco_frozen_cells.tcl`` listed the macro, the
+gate and the 71 buffers and inverters of the tree behind the gate::
+
+   FAIL macro u_constant_bank.u_bank_0.u_macro is moved from (2.160, 157.680) MY to (4.320, 157.680) MY
+   FAIL register u_sfu_clock_gate.u_icg (ICGx1_ASAP7_75t_L) is removed
+   eco frozen: 73 of 6032 frozen cells and 41 of 437 clock nets changed, limit 0
+   eco frozen: FAIL
+
+Like changes made to the clock-tree database of another rebuild also
+failed the three checks. A missing database stops each check with ``FAIL``
+and exit code 1.

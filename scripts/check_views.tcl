@@ -22,11 +22,13 @@ foreach line [split [read $reference] \n] {
     }
   } elseif {[regexp {^instances (\d+) (\d+)$} $line -> logic physical]} {
     set instances [list $logic $physical]
+  } elseif {[regexp {^outline (.*)$} $line -> coordinates]} {
+    set outline $coordinates
   }
 }
 close $reference
-if {![dict size $ports] || ![info exists instances]} {
-  fail "$::env(REFERENCE) lists no ports or no instance counts"
+if {![dict size $ports] || ![info exists instances] || ![info exists outline]} {
+  fail "$::env(REFERENCE) lists no ports, no instance counts or no outline"
   exit 1
 }
 puts "views: checking $file against [dict size $ports] signal ports and [dict size $supplies] supplies"
@@ -80,6 +82,36 @@ proc arcs_of {arcs role} {
     return {}
   }
   return [lsort -unique [dict get $arcs $role]]
+}
+
+# A rectangle lies inside the outline when no edge of the outline runs through it and its centre
+# is inside, by the count of edges crossed on the way to the east
+proc inside_outline {corners x1 y1 x2 y2} {
+  set centre_x [expr {($x1 + $x2) / 2.0}]
+  set centre_y [expr {($y1 + $y2) / 2.0}]
+  set crossed 0
+  set count [llength $corners]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $corners $i] ax ay
+    lassign [lindex $corners [expr {($i + 1) % $count}]] bx by
+    if {$ax == $bx} {
+      set low [expr {min($ay, $by)}]
+      set high [expr {max($ay, $by)}]
+      if {$ax > $x1 && $ax < $x2 && min($high, $y2) > max($low, $y1)} {
+        return 0
+      }
+      if {$ax > $centre_x && $low <= $centre_y && $centre_y < $high} {
+        incr crossed
+      }
+    } else {
+      set low [expr {min($ax, $bx)}]
+      set high [expr {max($ax, $bx)}]
+      if {$ay > $y1 && $ay < $y2 && min($high, $x2) > max($low, $x1)} {
+        return 0
+      }
+    }
+  }
+  return [expr {$crossed % 2}]
 }
 
 # Read a report that OpenSTA prints into a string
@@ -156,6 +188,69 @@ switch $view {
       fail "obstructions on [dict keys $obstructed], not on M1 to M7"
     }
     puts "views: [dict size $pins] pins, obstructions on [lsort [dict keys $obstructed]]"
+
+    # Take the database's outline into this session's units
+    set scale [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set corners {}
+    foreach {x y} $outline {
+      lappend corners [list [expr {round($x * $scale)}] [expr {round($y * $scale)}]]
+    }
+    if {[llength $corners] != 6} {
+      fail "the database's outline has [llength $corners] corners, not the six of an L"
+    }
+    set xs [lmap corner $corners {lindex $corner 0}]
+    set ys [lmap corner $corners {lindex $corner 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set outline_area 0
+    set count [llength $corners]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $corners $i] ax ay
+      lassign [lindex $corners [expr {($i + 1) % $count}]] bx by
+      incr outline_area [expr {$ax * $by - $bx * $ay}]
+    }
+    set outline_area [expr {abs($outline_area) / 2}]
+
+    # Hold the size to the bounding square, since the technology LEF has no overlap layer to state the L
+    if {[$master getWidth] != $width || [$master getHeight] != $height} {
+      fail [format "the macro is %.3f by %.3f um, not the outline's bounding box of %.3f by %.3f um" \
+        [expr {double([$master getWidth]) / $scale}] [expr {double([$master getHeight]) / $scale}] \
+        [expr {double($width) / $scale}] [expr {double($height) / $scale}]]
+    }
+
+    # Keep every obstruction and pin shape out of the notch, and cover the L on each signal layer
+    set covered {}
+    foreach box [$master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![inside_outline $corners {*}$bounds]} {
+        fail [format "obstruction on %s from (%.3f, %.3f) to (%.3f, %.3f) leaves the L" $layer \
+          {*}[lmap value $bounds {expr {double($value) / $scale}}]]
+      }
+      dict incr covered $layer [expr {[$box getDX] * [$box getDY]}]
+    }
+    dict for {layer area} $covered {
+      if {$area != $outline_area} {
+        fail [format "obstructions on %s cover %.3f um2, not the outline's %.3f um2" $layer \
+          [expr {double($area) / $scale / $scale}] [expr {double($outline_area) / $scale / $scale}]]
+      }
+    }
+    set shapes 0
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          incr shapes
+          set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {![inside_outline $corners {*}$bounds]} {
+            fail [format "pin %s has a shape on %s from (%.3f, %.3f) to (%.3f, %.3f) outside the L" \
+              [$mterm getName] [[$box getTechLayer] getName] {*}[lmap value $bounds {expr {double($value) / $scale}}]]
+          }
+        }
+      }
+    }
+    puts [format "views: outline of %.3f um2 in a %.3f by %.3f um box, %d pin shapes checked against it" \
+      [expr {double($outline_area) / $scale / $scale}] [expr {double($width) / $scale}] \
+      [expr {double($height) / $scale}] $shapes]
   }
 
   lib {

@@ -93,9 +93,23 @@ switch $view {
       }
     }
     puts $file "instances [dict get $counts logic] [dict get $counts physical]"
+
+    # Record the die's corners in microns, without the polygon's closing point
+    set points [[$block getDieAreaPolygon] getPoints]
+    set scale [$block getDbUnitsPerMicron]
+    set corners {}
+    for {set i 0} {$i < [$points size]} {incr i} {
+      set point [$points get $i]
+      set corner [format "%.3f %.3f" [expr {double([$point getX]) / $scale}] [expr {double([$point getY]) / $scale}]]
+      if {$i == 0 || $corner ne [lindex $corners 0]} {
+        lappend corners $corner
+      }
+    }
+    puts $file "outline [join $corners]"
     close $file
     puts "views: [llength [$block getBTerms]] ports, [dict get $counts logic] logic and\
       [dict get $counts physical] physical-only instances"
+    puts "views: die outline with [llength $corners] corners: [join $corners {, }]"
   }
 
   lef {

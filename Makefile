@@ -59,5 +59,5 @@ signoff: final
 	  echo "signoff: the ECO stage failed"; status=1; \
 	fi; \
 	echo "signoff: hand-off views"; \
-	$(MAKE) --no-print-directory -j4 views || status=1; \
+	$(MAKE) --no-print-directory -j2 views || status=1; \
 	exit $$status

@@ -84,11 +84,14 @@ Stages and settings
    Macro placement, after       ``flow/pins.tcl``          Places the 790 signal pins by group and edge
    Power grid                   ``flow/pdn.tcl``           Builds the grid from the rails to M9
    Global placement, before     ``flow/scan_swap.tcl``     Swaps plain flops for scan flops
-   Global placement, after      ``flow/scan_stitch.tcl``   Stitches eight chains by location
+   Global placement, after      ``flow/scan_stitch.tcl``   Stitches eight chains by location, buffers
+                                ``flow/place_ports.tcl``   each scan output, moves port buffers to pins
    Repair, before               ``flow/place.tcl``         Frees ``scan_mode`` for slew repair
    Clock tree, before           ``flow/cts.tcl``           Sets the clock wire model
-   Clock tree, after            ``flow/cts_post.tcl``      Balances gates and macros, rereads the SDC, repairs
-   Global route and final       ``flow/route.tcl``         Gives M8 and M9 their resistance
+   Clock tree, after            ``flow/cts_post.tcl``      Splits slow branch nets, balances gates and
+                                                           macros, rereads the SDC, repairs
+   Global route and final       ``flow/route.tcl``         Gives M8 and M9 their resistance, frees
+                                                           ``scan_mode`` for slew repair
    ===========================  =========================  ===========================================
 
 ``flow/setup.tcl`` holds the few procedures that the hooks share. Every hook
@@ -124,15 +127,18 @@ Timing repair
 ~~~~~~~~~~~~~
 
 Repair works at both corners (``CORNERS = slow fast``), with the macros'
-typical Liberty in both. Hold is repaired with 5 ps of margin beyond the
-uncertainty, and transitions to 80% of their limit (``SLEW_MARGIN = 20``),
-which leaves the production stepping's 125 ps within reach. The flow reads
+typical Liberty in both. Setup is repaired with 15 ps of margin, hold with
+22 ps beyond the uncertainty, and transitions to 70% of their limit
+(``SLEW_MARGIN = 30``). The hold margin is the largest gap measured between
+global-route and routed hold slack on the endpoints that missed
+(``runs/route-third.rst``); the setup margin leaves the ECO's hold buffers
+room. The flow reads
 ``constraints/func.sdc``, which leaves ``scan_enable`` free outside
 sign-off, so that the shift paths are timed at the functional clock and get
 their hold repair. ``scan_mode`` stays at 0
-except during the first ``repair_design``, which leaves a net under case
-analysis alone. That net reaches every clock gate and both reset
-synchronizers.
+except during the ``repair_design`` of placement and of global route, which
+leave a net under case analysis alone. That net reaches every clock gate and
+both reset synchronizers.
 
 
 Floorplan
@@ -321,9 +327,12 @@ After global placement ``flow/scan_stitch.tcl`` builds eight chains from
 core flops nearest to them. The rest are ordered along a Hilbert curve over
 the die and cut into seven chains of equal length, so that each chain covers
 one compact region. Each chain is then turned so that it ends at the end
-nearer its scan output. ``scan_out[i]`` is tied low in the RTL, and the
-stitch moves the port from its tie cell to the chain's last flop and
-removes the tie.
+nearer its scan output, and never on a synchronizer stage.
+``scan_out[i]`` is tied low in the RTL. The stitch removes the tie and drives
+the port through a BUFx2 of its own beside the pin, since the last flop's
+output is also a functional net. ``flow/place_ports.tcl`` then moves every
+other port buffer beside its pin, where global placement had pulled some of
+them up to 95 um toward their registers.
 The scan flop has only an inverted output, so the data inverts at every
 flop of a chain. The chain order is written to ``scan_chains.txt`` in the
 results folder.
@@ -337,6 +346,13 @@ tree, and ``flow/cts_post.tcl`` then balances it with the procedures in
 ``flow/clock_balance.tcl``. ``flow/cts.tcl`` only sets the clock wires'
 estimate to M5, which has under half the resistance of the platform's
 average wire.
+
+The tree builder can leave a branch net with many leaf buffers over a wide
+area. One in lane 0 drove 19 leaves from a BUFx24 at 217 ps estimated and
+reached 169 ps routed, over the 160 ps limit. Before balancing, each branch
+net whose estimated edge is over 100 ps is split across the longer side of
+its loads' box into two halves, each driven by a new BUFx24 at its loads'
+centre. The routed clock nets then stay under the ECO's 125 ps as well.
 
 The tree builder puts the nine clock gates and the 20 macro clock pins on a
 tree of their own beside the free registers' tree, and balances the two
@@ -403,15 +419,23 @@ passes, from 14,497 violations after the first to none after the seventh
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-Hold and transition repair run on global-route parasitics, and the routed
-block misses hold by up to 12.6 ps and the transition limit on 44 pins.
-``make flow-route-repair`` copies the detailed route into a variant of its
-own, lists the hold endpoints of each corner in a session of its own, and
-then repairs transitions, unbuffered output ports, hold (one BUFx2 in front
-of each listed endpoint) and setup, clears the wires of the changed nets and
-routes them again. Its incremental detailed route does not work yet: it
-began a full pass over the block and was stopped
-(``runs/route-repair-first.rst``). The step is not part of ``make final``.
+``flow/route_repair.tcl`` repairs a routed database. A listing session for
+each corner writes the hold endpoints under 3 ps on the flow's own
+extraction. The repair session then takes out the fill and decap cells,
+repairs transitions, puts one BUFx2 in front of each listed endpoint and
+repairs setup. Flop and clock gate sizes are barred, clock nets are left
+alone, a resize that no longer fits in its place is undone, and only new
+and resized cells are legalized, with every other cell locked. Nets whose
+pins changed lose their wires, global routing runs incrementally, and the
+block is routed in detail and filled again.
+
+The detailed router does not route such a change alone on this block: with
+ten new buffers it began a full pass and reached 706,185 violations and
+25 GB a third of the way in (``runs/route-repair-second.rst``). The repair
+therefore clears every signal wire and keeps every guide, which makes its
+detailed route a full one, and it serves the production-stepping ECO only
+(``make eco``). The base closes at global route instead.
+``make flow-route-repair-test`` repeats the ten-buffer test.
 
 ``make flow-margin-timing`` times one stage at one corner with the ECO's
 margins, 10 ps of hold uncertainty and a 125 ps transition limit, and

@@ -99,42 +99,18 @@ set states_before [instance_states]
 set pins_before [net_pins]
 set wires_before [net_wires]
 
-# Keep the clock network, macros and flops as they are
+# Keep the clock network as it is, and flops at their sizes
+# dont_touch on a flop makes the resizer stop on any net that the flop loads, so the flops' masters
+# are barred from use instead, which leaves no size to swap a flop to.
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     set_dont_touch [get_nets -quiet [$net getName]]
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set_dont_touch [get_cells [[$term getInst] getName]]
-        incr kept
-      }
-    }
-  }
-}
-set flops {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
     incr kept
-  } elseif {[regexp {^(SDFH|DFF|DHL|DLL|ASYNC)} [$master getName]]} {
-    lappend flops [$inst getName]
   }
 }
-puts "repair: $kept clock and macro instances and [llength $flops] flops kept from change"
-
-# Keep flops from resizing, except while buffers go in front of their pins, which dont_touch refuses
-proc keep_flops {keep} {
-  foreach name $::flops {
-    if {$keep} {
-      set_dont_touch [get_cells $name]
-    } else {
-      unset_dont_touch [get_cells $name]
-    }
-  }
-}
-keep_flops 1
+set_dont_use [get_lib_cells {*/SDFH* */DFF* */ASYNC* */DHL* */DLL* */ICG*}]
+puts "repair: $kept clock nets kept from change, flop and clock gate sizes barred"
 extract_routed repair_start
 
 # Open the global routes for changes
@@ -147,31 +123,7 @@ if {$::env(REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 }
 
-# Buffer every output port that a register or logic gate drives straight
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set drivers {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      lappend drivers [$term getInst]
-    }
-  }
-  if {[llength $drivers] != 1 || [regexp {^BUF} [[[lindex $drivers 0] getMaster] getName]]} {
-    continue
-  }
-  regsub -all {[][]} [$bterm getName] _ base
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name repair_port_$base \
-    -net_name repair_port_net_$base
-  puts "repair: buffer on [$bterm getName]"
-  incr port_buffers
-}
-
 # Delay each listed hold endpoint by one buffer on its own pin
-keep_flops 0
 set hold_buffers 0
 set limit $::env(REPAIR_HOLD_LIMIT)
 foreach corner $::env(REPAIR_LIST_CORNERS) {
@@ -195,8 +147,7 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
     incr hold_buffers
   }
 }
-keep_flops 1
-puts "repair: $hold_buffers hold buffers, $port_buffers port buffers"
+puts "repair: $hold_buffers hold buffers"
 
 # Repair setup, keeping the hold buffers
 if {$::env(REPAIR_SETUP)} {
@@ -224,6 +175,43 @@ dict for {name state} $states_before {
   }
 }
 puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before]"
+
+# Undo each resize that no longer fits in its place, so that no cell of the start moves
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $states_before $name] && ![dict exists $changed_cells $name]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set undone 0
+foreach name [dict keys $changed_cells] {
+  if {![dict exists $states_before $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set fits 1
+  if {[$box xMax] > [[$block getCoreArea] xMax]} {
+    set fits 0
+  } elseif {[dict exists $rows [$box yMin]]} {
+    foreach span [dict get $rows [$box yMin]] {
+      if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+        set fits 0
+        break
+      }
+    }
+  }
+  if {!$fits} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
+    dict unset changed_cells $name
+    incr resized_cells -1
+    incr undone
+  }
+}
+puts "repair: $undone resizes undone, since the larger cell did not fit in place"
+puts "repair: $new_cells cells added and $resized_cells resized, of [dict size $states_before] in the start"
 
 # Legalize the new and resized cells alone
 set statuses {}

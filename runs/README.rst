@@ -36,6 +36,10 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-first`_   2026-12-20  Checks only              -3.0      -0.01     -5.5/-12.6  n/a       0    25,300 (55.9%)
    `repair-first`_    2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
    `signoff-second`_  2026-12-20  GDS and sign-off         -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
+   `synth-names`_     2026-12-20  Synthesis                n/a       n/a       n/a         n/a       n/a  23,478 (Liberty)
+   `route-third`_ 20  2026-12-20  GDS                      +18.4     0.00      +33.4/+2.5  0         0    n/a
+   `route-third`_ 5   2026-12-20  GDS and sign-off         +18.5     0.00      +4.7/-6.5   0         0    25,260 (55.8%)
+   `repair-second`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
    =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -51,6 +55,9 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _signoff-first: signoff-first.rst
 .. _repair-first: route-repair-first.rst
 .. _signoff-second: signoff-second.rst
+.. _synth-names: synth-names.rst
+.. _route-third: route-third.rst
+.. _repair-second: route-repair-second.rst
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

@@ -99,7 +99,7 @@ set states_before [instance_states]
 set pins_before [net_pins]
 set wires_before [net_wires]
 
-# Keep the clock network as it is, and flops at their sizes
+# Keep the flow's barred cells out, the clock network as it is, and flops at their sizes
 # dont_touch on a flop makes the resizer stop on any net that the flop loads, so the flops' masters
 # are barred from use instead, which leaves no size to swap a flop to.
 set kept 0
@@ -109,6 +109,7 @@ foreach net [$block getNets] {
     incr kept
   }
 }
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/SDFH* */DFF* */ASYNC* */DHL* */DLL* */ICG*}]
 puts "repair: $kept clock nets kept from change, flop and clock gate sizes barred"
 extract_routed repair_start

@@ -8,7 +8,8 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
 Rows R16 to R20 come from a second reading of the plan and the requirements,
 made without running anything. Each of their cases was then built as a test
 and run on the RTL. Rows R21 to R24 come from a reading of the routed block
-and its first whole sign-off run.
+and its first whole sign-off run, and rows R25 to R29 from the plan of the
+production-stepping ECO and its first runs.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -287,3 +288,47 @@ and its first whole sign-off run.
      - Low
      - The record now says that each miss stays listed until it is closed.
      - ``runs/signoff-first.rst`` (4cee1d5).
+   * - R25
+     - A hold buffer of the ECO lengthens a path that the base closed with
+       little setup margin: the base's worst setup path at SS keeps 14.4 ps.
+     - High
+     - The base repairs setup with a 15 ps margin at global route. The ECO
+       puts a hold buffer only on each endpoint listed under 3 ps at its own
+       corner, and then repairs setup with a 5 ps margin, keeping the hold
+       buffers.
+     - ECO sign-off, ``slack`` at SS, TT and FF in both modes
+       (``runs/eco-first.rst``).
+   * - R26
+     - The SDC can set the 125 ps limit only on the whole design, and
+       OpenSTA holds the clock tree's pins to it too, while the ECO may not
+       touch the tree. A branch net of lane 0's gated clock reached 169 ps.
+     - High
+     - The base's clock step splits every branch net over 100 ps estimated,
+       so its routed clock nets already meet 125 ps.
+     - ECO sign-off, ``electrical`` (``runs/eco-first.rst``); the base's
+       clock nets in ``runs/signoff-third.rst``.
+   * - R27
+     - The base's final database has fill and decap cells in every free
+       site, so new cells have nowhere to go, and taking the fill out
+       counts as removing start cells.
+     - Medium
+     - The repair takes the fill out first and puts it back around the new
+       cells; the ECO's frozen placement excepts ``FILLER_*`` with that
+       reason.
+     - ECO sign-off, ``frozen`` (``runs/eco-first.rst``).
+   * - R28
+     - A cell resized by the repair can overlap its neighbours, and
+       legalizing it would move a start cell.
+     - Medium
+     - Every other cell is locked during legalization, and a resize that
+       does not fit in place is undone (5 of 18 in the ECO).
+     - ``make eco-checks`` (no flop, macro or clock cell moved) and the ECO's
+       frozen placement (``runs/eco-first.rst``).
+   * - R29
+     - The repair session did not apply the flow's barred cells, so the
+       first ECO run buffered long nets with HB1xp67 delay cells and left
+       250 pins over 125 ps, up to 310 ps.
+     - High
+     - The session applies ``DONT_USE_CELLS`` as every flow step does
+       (841cbb6).
+     - The second ECO run (``runs/eco-first.rst``).

@@ -40,6 +40,8 @@ layout, and their area is the cell and macro area that sign-off reports.
    `route-third`_ 20  2026-12-20  GDS                      +18.4     0.00      +33.4/+2.5  0         0    n/a
    `route-third`_ 5   2026-12-20  GDS and sign-off         +18.5     0.00      +4.7/-6.5   0         0    25,260 (55.8%)
    `repair-second`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
+   `signoff-third`_   2026-12-20  GDS and sign-off         +14.4     0.00      +38.8/+3.4  0         0    25,588 (56.5%)
+   `eco-first`_       2026-12-20  ECO detailed route       n/a       n/a       n/a         n/a       n/a  n/a
    =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -58,9 +60,11 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _synth-names: synth-names.rst
 .. _route-third: route-third.rst
 .. _repair-second: route-repair-second.rst
+.. _signoff-third: signoff-third.rst
+.. _eco-first: eco-first.rst
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which
 the ``record`` check holds later runs to within 2%. It was written by the
-run of ``signoff-first``'s database at commit 434b29e, with the pending
-list of that commit.
+second sign-off run of ``signoff-third``, on the clean build of d4c7b53,
+with the pending list of 538b062.

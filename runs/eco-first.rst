@@ -1,0 +1,53 @@
+Production-stepping ECO
+=======================
+
+``make eco`` ran the production stepping's timing ECO on the final database
+of the base's clean build (``signoff-third.rst``), in the flow variant
+``eco``, with the repair of ``flow/route_repair.tcl`` and the SDCs of both
+modes plus ``eco/margins.sdc`` (10 ps of hold uncertainty, 125 ps transition
+limit). Every step ran on 8 threads.
+
+Margins on the base
+-------------------
+
+The listing sessions, one a corner on the flow's own extraction of the
+base, found 8 hold endpoints under 3 ps at FF with the ECO's 10 ps of
+uncertainty, and none at SS. On the build of e868c69 the same margins had
+failed 256 endpoints at FF (``route-second.rst``); the base's 22 ps hold
+margin at global route now covers most of the ECO's uncertainty.
+
+First run
+---------
+
+The first run started at 841cbb6's parent. Its repair session did not apply
+the flow's barred cells, so ``repair_design`` buffered long nets with
+HB1xp67 delay cells, and the flow's extraction after the detailed route
+showed 250 pins over 125 ps, up to 310 ps::
+
+   _62412_/C                             125.0  310.2 -185.2 (VIOLATED)
+   wire29371/Y                           125.0  309.2 -184.2 (VIOLATED)
+
+The run was stopped in its final step, before sign-off. The session now
+applies ``DONT_USE_CELLS`` (841cbb6), and the second run started from the
+same base.
+
+Second run
+----------
+
+The repair added 263 cells (8 hold buffers and the slew buffers of
+``repair_design``) and resized 12 of the 60,792 instances of the start,
+0.45%, after undoing 5 resizes that no longer fitted in place. No cell of
+the start moved. The wires of the 197 nets whose pins changed were cleared,
+and then every other signal wire, since the router cannot route the changed
+nets alone (``route-repair-second.rst``); so all 58,254 signal nets are
+rerouted, against the ECO's aim of rerouting only the changed ones::
+
+   repair: 263 cells added and 12 resized, of 60792 in the start
+   repair: 0 cells of the start moved
+   repair: every signal wire cleared, 58254 in all
+
+Its detailed route was running, on a machine shared with the base's
+second sign-off run, when this record was written.
+
+Not checked here: the ECO's sign-off, its own checks and its views, which
+had not run when this record was written.

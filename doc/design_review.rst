@@ -313,8 +313,9 @@ production-stepping ECO and its first runs.
        counts as removing start cells.
      - Medium
      - The repair takes the fill out first and puts it back around the new
-       cells; the ECO's frozen placement excepts ``FILLER_*`` with that
-       reason.
+       cells. The frozen check does not count fill cells, so the ECO's
+       configuration needs no exception for them (one that named
+       ``FILLER_*`` failed as matching no change).
      - ECO sign-off, ``frozen`` (``runs/eco-first.rst``).
    * - R28
      - A cell resized by the repair can overlap its neighbours, and

@@ -52,6 +52,10 @@ shared::
 The DRC deck ran on 125 of the die's 625 windows, as the command chooses,
 and 74,238 markers in 17 rules that stock blocks break too are not judged.
 ``record`` has nothing to judge in a run that writes the record.
+``signoff run --release`` on the same databases and ``signoff/pending`` of
+841cbb6 then passed too, with the record held within 2%::
+
+   SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. table:: Base, routed, sign-off's timing
 

@@ -34,8 +34,7 @@ uncertainty_ns = [0.010, 0.040]
 [frozen]
 start = "build/flow/results/asap7/medellin_ge/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO only adds and resizes cells in free sites of the routed base, and moves no cell of it; fill and decap cells are taken out before the new cells are placed and put back around them"
+reason = "the ECO only adds and resizes cells in free sites of the routed base, and moves no cell of it"
 
 # Macros, with the project's own models
 [[macro]]

@@ -46,8 +46,37 @@ rerouted, against the ECO's aim of rerouting only the changed ones::
    repair: 0 cells of the start moved
    repair: every signal wire cleared, 58254 in all
 
-Its detailed route was running, on a machine shared with the base's
-second sign-off run, when this record was written.
+The detailed route of the whole block converged to no violation in 51
+minutes, beside the base's sign-off runs, and ``make eco`` took 60 minutes
+in all. The flow's own extraction after it showed four pins over 125 ps,
+two of them on the base's clock tree.
 
-Not checked here: the ECO's sign-off, its own checks and its views, which
-had not run when this record was written.
+ECO_SIGNOFF
+
+The project's checks on the ECO's final database (``make eco-checks``, and
+the four-state, scan and physical checks)::
+
+   eco change: 275 of 55334 base instances added or resized (0.50%), limit 4%
+   eco hold: 8010 hold buffers, 8002 of the base's and 8 of the ECO's
+   eco hold: 584.3 um2 of 6840.8 um2 cell area (8.54%), limit under 10%
+   eco frozen: 0 of 6035 frozen cells and 0 of 443 clock nets changed, limit 0
+   physical: 55580 placed cells and 17 macros, +11.2% from 50000
+   FAIL 55580 cells are +11.2% from 50000, outside +/-10%
+
+The four-state check saw no unknown output, the scan shift passed on all
+eight chains, and SLVT is 0%. ``make views`` wrote and read back the views
+of both revisions, each in its own folder.
+
+.. table:: Before and after the ECO
+
+   ===================================  ============  ============
+   Figure                               Base          ECO
+   ===================================  ============  ============
+   Placed cells                         55,317        55,580
+   Hold buffers (share of cell area)    8,002 (8.56%) 8,010 (8.54%)
+   Cell area (um2)                      6,819.4       6,840.8
+   ECO_TABLE_ROWS
+   ===================================  ============  ============
+
+Not checked here: a routed repair that reroutes only the changed nets,
+which the router could not do (``route-repair-second.rst``).

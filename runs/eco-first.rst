@@ -51,7 +51,23 @@ minutes, beside the base's sign-off runs, and ``make eco`` took 60 minutes
 in all. The flow's own extraction after it showed four pins over 125 ps,
 two of them on the base's clock tree.
 
-ECO_SIGNOFF
+The ECO's sign-off run (``signoff/medellin_ge_eco.toml``, with ``--record``)
+passed ``slack`` (42 of 42 items, 10 ps of hold uncertainty), ``frozen``
+(7 of 7: ports, logic, clock tree, pins, pin order, outline and placement),
+``lvs``, ``equiv`` and ``crossings``, and left ``electrical`` open::
+
+   OPEN  electrical   7 of 13 items passed, 136 s
+        fail slew/func/SS: 4 pins over; worst clkbuf_leaf_3_clk/A 0.1355 ns (at most 0.125), ...
+        fail slew/func/TT: 2 pins over; worst clkbuf_leaf_3_clk/A 0.1336 ns (at most 0.125), ...
+        fail slew/func/FF: 2 pins over; worst clkbuf_leaf_3_clk/A 0.1347 ns (at most 0.125), ...
+
+The two data pins over the limit at SS, ``place17469/A`` (127.8 ps) and
+``place17470/Y`` (125.4 ps), met the repair's 112.5 ps target on the
+extraction before the full detailed route. The two clock-tree pins, inputs
+of ``clkbuf_leaf_3_clk`` and ``clkbuf_leaf_2_clk``, belong to the frozen
+base tree (135.5 and 130.5 ps at SS), whose split at 100 ps estimated did
+not take their net. A first attempt with a frozen exception for the fill
+cells failed, since the check does not count fill; it was removed.
 
 The project's checks on the ECO's final database (``make eco-checks``, and
 the four-state, scan and physical checks)::
@@ -75,7 +91,6 @@ of both revisions, each in its own folder.
    Placed cells                         55,317        55,580
    Hold buffers (share of cell area)    8,002 (8.56%) 8,010 (8.54%)
    Cell area (um2)                      6,819.4       6,840.8
-   ECO_TABLE_ROWS
    ===================================  ============  ============
 
 Not checked here: a routed repair that reroutes only the changed nets,

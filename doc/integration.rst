@@ -13,9 +13,8 @@ Revisions
 The block is delivered in two revisions from the same frozen RTL and the
 same synthesized netlist. The base revision goes to the first tapeout. The
 ECO revision goes to the production stepping. After netlist freeze, the SoC's
-sign-off was updated from silicon correlation on the previous part: hold
-uncertainty rises to 10 ps at both corners and the transition limit on data
-nets falls to 125 ps. That update belongs to the production stepping, so the
+sign-off for the production stepping raised hold uncertainty to 10 ps at
+both corners and cut the transition limit on data nets to 125 ps. That update belongs to the production stepping, so the
 first tapeout goes without it.
 
 The ECO revision is a scripted timing ECO on a copy of the base's routed

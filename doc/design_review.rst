@@ -304,9 +304,11 @@ production-stepping ECO and its first runs.
        touch the tree. A branch net of lane 0's gated clock reached 169 ps.
      - High
      - The base's clock step splits every branch net over 100 ps estimated,
-       so its routed clock nets already meet 125 ps.
-     - ECO sign-off, ``electrical`` (``runs/eco-first.rst``); the base's
-       clock nets in ``runs/signoff-third.rst``.
+       which brought lane 0's branch under the limit. Two leaf-buffer inputs
+       of the register tree, on a net that the split did not take, stay at
+       130 and 135 ps; they stand open in ``signoff/pending`` as tool rows
+       at TT and FF.
+     - ECO sign-off, ``electrical`` (``runs/eco-first.rst``): open.
    * - R27
      - The base's final database has fill and decap cells in every free
        site, so new cells have nowhere to go, and taking the fill out

@@ -352,7 +352,9 @@ area. One in lane 0 drove 19 leaves from a BUFx24 at 217 ps estimated and
 reached 169 ps routed, over the 160 ps limit. Before balancing, each branch
 net whose estimated edge is over 100 ps is split across the longer side of
 its loads' box into two halves, each driven by a new BUFx24 at its loads'
-centre. The routed clock nets then stay under the ECO's 125 ps as well.
+centre. Three nets were split in the clean build of d4c7b53. Two leaf-buffer
+inputs on a net under the threshold still reach 130 and 135 ps routed, over
+the ECO's 125 ps (``runs/eco-first.rst``).
 
 The tree builder puts the nine clock gates and the 20 macro clock pins on a
 tree of their own beside the free registers' tree, and balances the two

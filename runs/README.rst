@@ -41,7 +41,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `route-third`_ 5   2026-12-20  GDS and sign-off         +18.5     0.00      +4.7/-6.5   0         0    25,260 (55.8%)
    `repair-second`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
    `signoff-third`_   2026-12-20  GDS and sign-off         +14.4     0.00      +38.8/+3.4  0         0    25,588 (56.5%)
-   `eco-first`_       2026-12-20  ECO detailed route       n/a       n/a       n/a         n/a       n/a  n/a
+   `eco-first`_       2026-12-20  ECO, GDS and sign-off    +10.6     0.00      +31.7/+3.0  0         0    25,610 (56.6%)
    =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -67,4 +67,5 @@ layout, and their area is the cell and macro area that sign-off reports.
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which
 the ``record`` check holds later runs to within 2%. It was written by the
 second sign-off run of ``signoff-third``, on the clean build of d4c7b53,
-with the pending list of 538b062.
+with the pending list of 538b062, and its ``medellin_ge_eco`` rows by the
+ECO's sign-off run of ``eco-first``.

@@ -67,7 +67,21 @@ extraction before the full detailed route. The two clock-tree pins, inputs
 of ``clkbuf_leaf_3_clk`` and ``clkbuf_leaf_2_clk``, belong to the frozen
 base tree (135.5 and 130.5 ps at SS), whose split at 100 ps estimated did
 not take their net. A first attempt with a frozen exception for the fill
-cells failed, since the check does not count fill; it was removed.
+cells failed, since the check does not count fill; it was removed. Every
+other check passed, and the run recorded the ECO's figures in
+``signoff.csv``::
+
+   PASS  slack        42 of 42 items passed, 140 s
+   PASS  frozen       7 of 7 items passed, 189 s
+   PASS  gatesim      24 of 24 items passed, 1285 s
+   PASS  rtl          7 of 7 items passed, 1400 s
+   SIGNOFF OPEN medellin_ge_eco (not signed off): 28 passed; open: electrical;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +10.6 / +172.8 / +260.5 ps at SS / TT / FF, 3.8 ps less than the
+base's at SS, and hold with 10 ps of uncertainty +31.7 / +16.6 / +3.0 ps,
+in both modes. The worst region's drop is 2.94% (VSS, southwest), as in the
+base, and the power 113.7 mW.
 
 The project's checks on the ECO's final database (``make eco-checks``, and
 the four-state, scan and physical checks)::
@@ -85,13 +99,16 @@ of both revisions, each in its own folder.
 
 .. table:: Before and after the ECO
 
-   ===================================  ============  ============
-   Figure                               Base          ECO
-   ===================================  ============  ============
-   Placed cells                         55,317        55,580
-   Hold buffers (share of cell area)    8,002 (8.56%) 8,010 (8.54%)
-   Cell area (um2)                      6,819.4       6,840.8
-   ===================================  ============  ============
+   ===================================  ===============  ===============
+   Figure                               Base             ECO
+   ===================================  ===============  ===============
+   Placed cells                         55,317           55,580
+   Hold buffers (share of cell area)    8,002 (8.56%)    8,010 (8.54%)
+   Cell area (um2)                      6,819.4          6,840.8
+   Worst hold at FF (ps)                +3.4 (5 ps)      +3.0 (10 ps)
+   Worst setup at SS (ps)               +14.4            +10.6
+   Pins over the limit                  0 (160 ps)       4 at SS (125 ps)
+   ===================================  ===============  ===============
 
 Not checked here: a routed repair that reroutes only the changed nets,
 which the router could not do (``route-repair-second.rst``).

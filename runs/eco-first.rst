@@ -16,6 +16,27 @@ uncertainty, and none at SS. On the build of e868c69 the same margins had
 failed 256 endpoints at FF (``route-second.rst``); the base's 22 ps hold
 margin at global route now covers most of the ECO's uncertainty.
 
+Trial on the 5 ps base
+----------------------
+
+Before the base's clean build, the stage was tried on the final database
+of 095c6ee (``route-third.rst``), with the detailed route held under a
+12 GB cap so that it stopped early. The listing found 495 hold endpoints
+under 3 ps at FF and 6 at SS. The repair first stopped in
+``repair_design``, on the flops that it had marked ``dont_touch``::
+
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net15232
+
+With flop sizes barred instead, it added 752 cells and resized 20, and
+legalization moved 6 cells of the start::
+
+   repair: 752 cells added, 20 resized, 0 removed, of 56389
+   repair: 6 cells of the start moved
+
+A resize that no longer fits in its place is therefore undone before
+legalization. The detailed route then ran out of its memory cap, as
+intended.
+
 First run
 ---------
 
@@ -109,6 +130,10 @@ of both revisions, each in its own folder.
    Worst setup at SS (ps)               +14.4            +10.6
    Pins over the limit                  0 (160 ps)       4 at SS (125 ps)
    ===================================  ===============  ===============
+
+The routed picture is ``eco-first.png``, and the ECO's worst setup path
+(SS, from the input port ``out_ready``) and worst hold path (FF) are in
+``eco-first-setup.txt`` and ``eco-first-hold.txt``.
 
 Not checked here: a routed repair that reroutes only the changed nets,
 which the router could not do (``route-repair-second.rst``).

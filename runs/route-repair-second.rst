@@ -50,6 +50,17 @@ Attempts
      - ``detailed_route -single_step_dr`` and one step: out of memory at 20%
        under an 18 GB cap (13.9 GB at 10%).
 
+.. table:: Before and after the repair step, each attempt
+
+   ===============================  ===========  ===========
+   Figure                           Before       After
+   ===============================  ===========  ===========
+   Instances (fill taken out)       60,077       60,087
+   Cells of the start moved         n/a          0
+   Nets with their wires cleared    0            10
+   Guides read by the router        494,220      507,815
+   ===============================  ===========  ===========
+
 In every attempt the router worked over the whole block, whatever guides it
 had, and its memory grew as in a full route (23.6 GB at the peak of the
 build's own detailed route). With the other wires in place it counted

@@ -67,6 +67,21 @@ and 74,238 markers in 17 rules that stock blocks break too are not judged.
    FF        +268.8            +3.4
    ========  ================  ================
 
+.. table:: Before and after, sign-off of the routed base
+
+   ================================  ==========================  ==========================
+   Figure                            e868c69, signoff-second     d4c7b53, this run
+   ================================  ==========================  ==========================
+   Verdict                           SIGNOFF OPEN, 26 passed     SIGNOFF PASS, 29 passed
+   ``rtl``                           3,488 registers differ      Passes
+   Setup, SS (ps)                    -3.0 on 2 endpoints         +14.4
+   Hold, FF (ps)                     -12.6 on 80 endpoints       +3.4
+   Pins over 160 ps, SS / FF         44 / 20                     0 / 0
+   Unbuffered scan outputs           2                           0
+   Placed cells                      51,598                      55,317
+   Power, TT (mW)                    113.6                       113.7
+   ================================  ==========================  ==========================
+
 The shift mode's hold equals the functional mode's at every corner, and its
 setup has over 4 ns to spare at 100 MHz. The worst setup path (SS) is from
 ``u_sequencer.w_emit_word[1]`` to lane 0's clip and pack record register,

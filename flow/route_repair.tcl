@@ -239,10 +239,12 @@ puts "repair: $moved cells of the start moved"
 
 # Clear the wires of every net whose pins changed or moved
 set cleared 0
+set changed_nets {}
 dict for {name terms} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
     continue
   }
+  dict set changed_nets $name 1
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -267,13 +269,7 @@ if {$::env(REPAIR_WIRES) eq "all"} {
 # Route the changed nets
 global_route -end_incremental -verbose
 
-# Leave guides on the changed nets alone, so that the detailed router keeps every other wire
-set changed_nets {}
-dict for {name terms} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
-    dict set changed_nets $name 1
-  }
-}
+# Keep guides on the changed nets alone when asked, a trial that still gave a full pass
 set guided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

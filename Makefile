@@ -40,24 +40,32 @@ ci-coverage:
 ci:
 	$(MAKE) --no-print-directory -j5 ci-units ci-signoff ci-mutants ci-coverage ci-flow
 
-# Whole sign-off of both revisions: the base to GDS, its sign-off and checks, then the ECO on the
-# base's final database, its sign-off and checks, and the views of both
+# Whole sign-off of both revisions: the base to GDS; then, side by side, the base's sign-off and
+# checks, and the ECO on the base's final database with its sign-off and checks; then the views of
+# both. Each side records its failure and the target fails at the end.
+.PHONY: signoff-base signoff-eco-revision
 signoff: final
-	@status=0; \
-	echo "signoff: base, signoff run, every check"; \
-	$(SIGNOFF) --out build/signoff || status=1; \
-	echo "signoff: base, project checks"; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	echo "signoff: production-stepping ECO"; \
-	if $(MAKE) --no-print-directory eco; then \
+	@rm -f build/signoff-failed
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco-revision
+	@echo "signoff: hand-off views"
+	@$(MAKE) --no-print-directory -j2 views || echo views >> build/signoff-failed
+	@if [ -s build/signoff-failed ]; then echo "signoff: FAIL in" `cat build/signoff-failed`; exit 1; fi
+	@echo "signoff: every step ended without a failure"
+
+signoff-base: final
+	@echo "signoff: base, signoff run, every check"
+	@$(SIGNOFF) --out build/signoff || echo base-signoff >> build/signoff-failed
+	@echo "signoff: base, project checks"
+	@$(MAKE) --no-print-directory project-checks || echo base-project-checks >> build/signoff-failed
+
+signoff-eco-revision: final
+	@echo "signoff: production-stepping ECO"
+	@if $(MAKE) --no-print-directory eco; then \
 	  echo "signoff: ECO, signoff run, every check"; \
-	  $(SIGNOFF_ECO) --out build/signoff-eco || status=1; \
+	  $(SIGNOFF_ECO) --out build/signoff-eco || echo eco-signoff >> build/signoff-failed; \
 	  echo "signoff: ECO, project checks"; \
 	  $(MAKE) --no-print-directory project-checks eco-checks CHECK_DB=$(FLOW_WORK)/results/asap7/medellin_ge/eco/6_final.odb \
-	    CHECK_SIGNOFF=build/signoff-eco CHECK_WORK=build/checks-eco || status=1; \
+	    CHECK_SIGNOFF=build/signoff-eco CHECK_WORK=build/checks-eco || echo eco-project-checks >> build/signoff-failed; \
 	else \
-	  echo "signoff: the ECO stage failed"; status=1; \
-	fi; \
-	echo "signoff: hand-off views"; \
-	$(MAKE) --no-print-directory -j2 views || status=1; \
-	exit $$status
+	  echo "signoff: the ECO stage failed"; echo eco-stage >> build/signoff-failed; \
+	fi

@@ -318,8 +318,11 @@ proc hang_macros {lead} {
 }
 
 # Split each tree net whose edge at its loads is slower than the target into two halves, each
-# driven by a new buffer at its loads' centre. The tree builder leaves a few branch nets with
-# 15 to 20 leaf buffers over a wide area, and their routed edge then breaks the slew limit.
+# driven by a new buffer. The tree builder leaves a few branch nets with 15 to 20 leaf buffers
+# over a wide area, and their routed edge then breaks the slew limit. It also leaves trunk nets
+# with two or three loads at the end of a long wire (clknet_1_0_0_clk: 130 um to two leaf
+# buffers, 136.7 ps at SS routed, runs/eco-first.rst), so nets of two loads and more are taken.
+set ::clock_split_count 0
 proc split_slow_clock_nets {target_ps} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -342,10 +345,11 @@ proc split_slow_clock_nets {target_ps} {
         set worst $slew
       }
     }
-    if {$worst <= $target_ps || [llength $loads] < 4 || $driver eq ""
+    if {$worst <= $target_ps || [llength $loads] < 2 || $driver eq ""
         || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
+    lassign [$driver getLocation] driver_x driver_y
 
     # Cut the loads across the longer side of their box
     set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
@@ -355,12 +359,18 @@ proc split_slow_clock_nets {target_ps} {
     set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
     set half [expr {[llength $keyed] / 2}]
     foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
-      set name "clkbuf_split_$split"
+      # Number the buffers on from an earlier call's
+      while {[$block findInst "clkbuf_split_$::clock_split_count"] ne "NULL"} {
+        incr ::clock_split_count
+      }
+      set name "clkbuf_split_$::clock_split_count"
       set buffer [odb::dbInst_create $block $master $name]
-      set part_net [odb::dbNet_create $block "clknet_split_$split"]
+      set part_net [odb::dbNet_create $block "clknet_split_$::clock_split_count"]
       $part_net setSigType CLOCK
-      set sum_x 0
-      set sum_y 0
+      # The buffer goes to the mean of its loads and the driver: among many loads, near their
+      # middle; with one or two far loads, part way along the wire, which it then cuts
+      set sum_x $driver_x
+      set sum_y $driver_y
       foreach pair $part {
         set iterm [lindex $pair 1]
         lassign [[$iterm getInst] getLocation] x y
@@ -371,7 +381,7 @@ proc split_slow_clock_nets {target_ps} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $part_net
-      $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $buffer setLocation [expr {$sum_x / ([llength $part] + 1)}] [expr {$sum_y / ([llength $part] + 1)}]
       $buffer setPlacementStatus PLACED
       incr split
     }

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # Measure the built tree, with a buffer at the clock port
 buffer_clock_port
@@ -26,6 +27,14 @@ puts "clock: [remove_idle_buffers] idle clock buffers removed"
 global_connect
 estimate_parasitics -placement
 report_balance balanced
+
+# Split again the nets that balancing left slow. The delay buffers that balancing adds change the
+# trunk nets after the first split: clknet_1_0_0_clk, a 130 um wire to two leaf buffers, came out
+# at 110 ps estimated and 136.7 ps routed at SS (runs/eco-first.rst).
+puts "clock: [split_slow_clock_nets 100] buffers added on slow nets of the balanced tree"
+global_connect
+estimate_parasitics -placement
+report_balance final
 
 # Time with the built tree: port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1

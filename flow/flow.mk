@@ -32,9 +32,10 @@ FLOORPLAN_INPUTS = flow/synth.mk flow/config.mk flow/setup.tcl flow/floorplan.tc
 GLOBAL_PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
   flow/global_place_post.tcl flow/place_ports.tcl
 PLACE_INPUTS = flow/config.mk flow/place.tcl
-CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl constraints/func.sdc
-ROUTE_INPUTS = flow/config.mk flow/route.tcl
-FINAL_INPUTS = flow/config.mk flow/route.tcl flow/final.tcl
+CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold_cells.tcl \
+  constraints/func.sdc
+ROUTE_INPUTS = flow/config.mk flow/route.tcl flow/hold_cells.tcl
+FINAL_INPUTS = flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/final.tcl
 
 .PHONY: synth floorplan global-place place cts route final
 .PHONY: ci-flow floorplan-check flow-check flow-early flow-bumps flow-timing flow-picture flow-clean-stamps FORCE
@@ -106,11 +107,15 @@ REPAIR_START_SDC ?= 5_1_grt.sdc
 REPAIR_SDC ?= $(CURDIR)/constraints/func.sdc
 REPAIR_SETUP_MARGIN_PS ?= 10
 REPAIR_HOLD_MARGIN_PS ?= 3
+# Slew is repaired on the extraction of the start, ahead of a detailed route that reroutes the
+# changed block. In the first ECO two data pins met the 10% margin's 112.5 ps before the reroute
+# and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
+REPAIR_SLEW_MARGIN ?= 20
 REPAIR_GUIDES ?= all
 REPAIR_WIRES ?= all
 REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
-  REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=1 REPAIR_SLEW_MARGIN=10 REPAIR_SETUP=1 \
+  REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=1 REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
   REPAIR_WIRES=$(REPAIR_WIRES)
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
@@ -125,7 +130,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 ECO_VARIANT = eco
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
-ECO_INPUTS = flow/config.mk flow/route.tcl flow/route_repair.tcl flow/final.tcl constraints/func.sdc eco/margins.sdc
+ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl constraints/func.sdc eco/margins.sdc
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
   REPAIR_SETUP_MARGIN_PS=5 --eval

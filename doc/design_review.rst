@@ -8,8 +8,9 @@ and the test or run that covers it. A cover marked *planned* has not run yet.
 Rows R16 to R20 come from a second reading of the plan and the requirements,
 made without running anything. Each of their cases was then built as a test
 and run on the RTL. Rows R21 to R24 come from a reading of the routed block
-and its first whole sign-off run, and rows R25 to R29 from the plan of the
-production-stepping ECO and its first runs.
+and its first whole sign-off run, rows R25 to R29 from the plan of the
+production-stepping ECO and its first runs, and rows R30 and R31 from the
+clean build of d4c7b53, its ECO and their sign-off runs.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -305,10 +306,11 @@ production-stepping ECO and its first runs.
      - High
      - The base's clock step splits every branch net over 100 ps estimated,
        which brought lane 0's branch under the limit. Two leaf-buffer inputs
-       of the register tree, on a net that the split did not take, stay at
-       130 and 135 ps; they stand open in ``signoff/pending`` as tool rows
-       at TT and FF.
-     - ECO sign-off, ``electrical`` (``runs/eco-first.rst``): open.
+       of the register tree, on a net of two loads that the split did not
+       take, stayed at 130 and 135 ps (``runs/eco-first.rst``); the split
+       takes such nets since c00982c (R31).
+     - ECO sign-off, ``electrical`` (``runs/eco-first.rst``: open;
+       ``runs/signoff-fourth.rst``).
    * - R27
      - The base's final database has fill and decap cells in every free
        site, so new cells have nowhere to go, and taking the fill out
@@ -335,3 +337,26 @@ production-stepping ECO and its first runs.
      - The session applies ``DONT_USE_CELLS`` as every flow step does
        (841cbb6).
      - The second ECO run (``runs/eco-first.rst``).
+   * - R30
+     - The base had 55,317 placed cells, 10.6% over the specification's
+       50,000, because its hold margin was met with 8,002 BUFx2. Freeing
+       the kit's delay cells for hold lets the repair put a slow cell where
+       the setup margin is thin: ``HB4xp67`` delays about 69 ps at SS
+       against BUFx2's 26 ps.
+     - Medium
+     - ``flow/hold_cells.tcl`` repairs setup with the delay cells barred and
+       hold with them freed, then hold once more with BUFx2. The hold repair
+       runs without ``-allow_setup_violations``, so it refuses a cell that
+       would make a setup path fail.
+     - Project check ``cells`` and sign-off ``slack`` at SS in both modes
+       on the clean build of c00982c (``runs/signoff-fourth.rst``).
+   * - R31
+     - The clock step split only branch nets of four loads and more, so a
+       trunk net with a 130 um wire to two leaf buffers read 136.7 ps at SS
+       routed. The ECO may not change the tree, and its 125 ps limit holds
+       the tree's pins too (R26).
+     - High
+     - The split takes nets of two loads and more, puts each new buffer at
+       the mean of its loads and the driver, and runs again after balancing.
+     - ECO sign-off, ``electrical`` at SS, TT and FF on the clean build of
+       c00982c (``runs/signoff-fourth.rst``).

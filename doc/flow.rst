@@ -132,7 +132,14 @@ typical Liberty in both. Setup is repaired with 15 ps of margin, hold with
 (``SLEW_MARGIN = 30``). The hold margin is the largest gap measured between
 global-route and routed hold slack on the endpoints that missed
 (``runs/route-third.rst``); the setup margin leaves the ECO's hold buffers
-room. The flow reads
+room. ``flow/hold_cells.tcl`` wraps the flow's repair at the clock tree
+step and at global route: setup is repaired with the kit's delay cells
+``HB1xp67`` to ``HB4xp67`` barred (the platform's ``*xp*`` pattern bars
+them), hold with them freed, and hold once more with them barred, for what
+the delay cells could not take. The repair picks ``HB4xp67``, about 35 ps
+at FF against BUFx2's 14 ps, and the hold cells after global route fell
+from 8,002 to 4,693 on the same placed database (``runs/hold-cells.rst``).
+The flow reads
 ``constraints/func.sdc``, which leaves ``scan_enable`` free outside
 sign-off, so that the shift paths are timed at the functional clock and get
 their hold repair. ``scan_mode`` stays at 0
@@ -349,12 +356,14 @@ average wire.
 
 The tree builder can leave a branch net with many leaf buffers over a wide
 area. One in lane 0 drove 19 leaves from a BUFx24 at 217 ps estimated and
-reached 169 ps routed, over the 160 ps limit. Before balancing, each branch
-net whose estimated edge is over 100 ps is split across the longer side of
-its loads' box into two halves, each driven by a new BUFx24 at its loads'
-centre. Three nets were split in the clean build of d4c7b53. Two leaf-buffer
-inputs on a net under the threshold still reach 130 and 135 ps routed, over
-the ECO's 125 ps (``runs/eco-first.rst``).
+reached 169 ps routed, over the 160 ps limit. Before balancing, each tree
+net of two loads or more whose estimated edge is over 100 ps is split
+across the longer side of its loads' box into two halves, each driven by a
+new BUFx24 at the mean of its loads and the net's driver, and the split
+runs once more after balancing. Nets of two or three loads were left alone
+until c00982c: ``clknet_1_0_0_clk``, a 130 um wire to two leaf buffers,
+read 110 ps estimated and 136.7 ps routed at SS, over the ECO's 125 ps
+(``runs/eco-first.rst``). Six nets are split since (``runs/hold-cells.rst``).
 
 The tree builder puts the nine clock gates and the 20 macro clock pins on a
 tree of their own beside the free registers' tree, and balances the two

@@ -14,7 +14,7 @@ export ECO_HOLD_MAX_PCT = 10
 # Root of the clock tree
 export ECO_CLOCK_PORTS = clk
 
-.PHONY: eco-change-share eco-hold-share eco-frozen-cells eco-checks
+.PHONY: eco-change-share eco-hold-share eco-frozen-cells eco-checks eco-data-slew
 
 # Share of instances that the ECO adds or resizes
 eco-change-share:
@@ -33,6 +33,43 @@ eco-frozen-cells:
 	@mkdir -p $(ECO_WORK)
 	BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) \
 	  $(ECO_OPENROAD) -log $(ECO_WORK)/frozen_cells.log scripts/eco_frozen_cells.tcl
+
+# Transition of data nets at each corner in each mode, on sign-off's extraction of the corner. It
+# stands in for sign-off's electrical check, which holds the clock tree's pins to the data nets'
+# limit too (see scripts/eco_data_slew.tcl). One session a corner and mode, three at a time.
+ECO_SIGNOFF ?= build/signoff-eco
+ECO_SLEW_LIMIT_PS = 125
+ECO_SLEW_CORNERS = SS TT FF
+ECO_SLEW_MODES = func shift
+ECO_SLEW_LIBS_SS = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$SLOW_LIB_FILES)
+ECO_SLEW_LIBS_TT = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$TYPICAL_LIB_FILES)
+ECO_SLEW_LIBS_FF = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$FAST_LIB_FILES)
+ECO_SLEW_SDC_func = constraints/func.sdc eco/margins.sdc
+ECO_SLEW_SDC_shift = constraints/shift.sdc eco/margins.sdc
+ECO_PLATFORM = $(ECO_WORK)/platform.sh
+ECO_SLEW_RUNS = $(foreach corner,$(ECO_SLEW_CORNERS),$(foreach mode,$(ECO_SLEW_MODES),eco-data-slew-$(corner)-$(mode)))
+
+# The platform's Liberty lists, as the flow sees them, with the macros' views at every corner
+$(ECO_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/config.mk
+	@mkdir -p $(@D)
+	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) \
+	  $(addprefix print-,SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS) \
+	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $@.tmp
+	test `grep -c '="/' $@.tmp` -eq 4
+	echo 'export TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"' >> $@.tmp
+	mv $@.tmp $@
+
+eco-data-slew: $(ECO_PLATFORM)
+	@$(MAKE) --no-print-directory -k -j3 $(ECO_SLEW_RUNS) && echo "eco slew: PASS at every corner and mode" \
+	  || { echo "eco slew: FAIL"; exit 1; }
+
+.PHONY: $(ECO_SLEW_RUNS)
+$(ECO_SLEW_RUNS): eco-data-slew-%: $(ECO_PLATFORM)
+	@mkdir -p $(ECO_WORK)
+	DB=$(ECO_DB) SPEF=$(ECO_SIGNOFF)/parasitics/$(word 1,$(subst -, ,$*)).spef \
+	  LIBS='$(ECO_SLEW_LIBS_$(word 1,$(subst -, ,$*)))' SDC='$(ECO_SLEW_SDC_$(word 2,$(subst -, ,$*)))' \
+	  LIMIT_PS=$(ECO_SLEW_LIMIT_PS) LABEL='$(subst -, ,$*)' \
+	  $(ECO_OPENROAD) -log $(ECO_WORK)/data_slew_$*.log scripts/eco_data_slew.tcl
 
 # Run all three, and fail after the last one if any failed
 eco-checks:

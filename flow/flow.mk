@@ -111,13 +111,15 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # changed block. In the first ECO two data pins met the 10% margin's 112.5 ps before the reroute
 # and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
 REPAIR_SLEW_MARGIN ?= 20
+# Clock nets slower than this at a load get wires of double width and spacing (none if empty)
+REPAIR_CLOCK_NDR_PS ?=
 REPAIR_GUIDES ?= all
 REPAIR_WIRES ?= all
 REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
   REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=1 REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
-  REPAIR_WIRES=$(REPAIR_WIRES)
+  REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_CLOCK_NDR_PS=$(REPAIR_CLOCK_NDR_PS)
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
@@ -133,7 +135,7 @@ ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl constraints/func.sdc eco/margins.sdc
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
-  REPAIR_SETUP_MARGIN_PS=5 --eval
+  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \

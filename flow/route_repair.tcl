@@ -114,6 +114,38 @@ set_dont_use [get_lib_cells {*/SDFH* */DFF* */ASYNC* */DHL* */DLL* */ICG*}]
 puts "repair: $kept clock nets kept from change, flop and clock gate sizes barred"
 extract_routed repair_start
 
+# Give clock nets whose edge at a load is slower than the given figure a rule of double width and
+# spacing, so that the detailed route lowers their resistance. Their cells, places and sinks stay as
+# they are: the router draws their wires again, as it does every net's. With 15 leaf buffers over
+# 175 um, clknet_2_2_0_gen_lane[1].u_lane.lane_clk of the clean build of c00982c read 127.5 ps at SS
+# (runs/signoff-fourth.rst), over the production stepping's 125 ps, which the SDC cannot keep off
+# the clock tree's pins.
+set wide_clock_nets {}
+if {[env_var_exists_and_non_empty REPAIR_CLOCK_NDR_PS]} {
+  create_ndr -name repair_clock_wide -width {*2} -spacing {*2}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $::env(REPAIR_CLOCK_NDR_PS)} {
+      assign_ndr -ndr repair_clock_wide -net [$net getName]
+      dict set wide_clock_nets [$net getName] 1
+      puts [format "repair: clock net %s at %.1f ps gets double width and spacing" [$net getName] $worst]
+    }
+  }
+}
+puts "repair: [dict size $wide_clock_nets] clock nets widened"
+
 # Open the global routes for changes
 source $::env(PLATFORM_DIR)/fastroute.tcl
 puts "repair: global routes loaded: [grt::have_routes]"
@@ -177,34 +209,53 @@ dict for {name state} $states_before {
 }
 puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before]"
 
-# Undo each resize that no longer fits in its place, so that no cell of the start moves
-set rows {}
+# Undo each resize that no longer fits in its place, so that no cell of the start moves. A resized
+# cell fits when it lies inside a row and overlaps no cell of the start, the resizes accepted before
+# it included. The first check, against unchanged cells and the core's right edge alone, let two
+# resized neighbours overlap and cells pass the L's inner row ends, and the legalizer then moved
+# 5 cells of the start (runs/signoff-fourth.rst).
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set taken {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $states_before $name] && ![dict exists $changed_cells $name]} {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 set undone 0
-foreach name [dict keys $changed_cells] {
+foreach name [lsort [dict keys $changed_cells]] {
   if {![dict exists $states_before $name]} {
     continue
   }
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set fits 1
-  if {[$box xMax] > [[$block getCoreArea] xMax]} {
-    set fits 0
-  } elseif {[dict exists $rows [$box yMin]]} {
-    foreach span [dict get $rows [$box yMin]] {
+  set y [$box yMin]
+  set fits 0
+  if {[dict exists $row_spans $y]} {
+    foreach span [dict get $row_spans $y] {
+      if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
+        set fits 1
+        break
+      }
+    }
+  }
+  if {$fits && [dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
       if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
         set fits 0
         break
       }
     }
   }
-  if {!$fits} {
+  if {$fits} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+
+  } else {
     $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
     dict unset changed_cells $name
     incr resized_cells -1
@@ -214,10 +265,10 @@ foreach name [dict keys $changed_cells] {
 puts "repair: $undone resizes undone, since the larger cell did not fit in place"
 puts "repair: $new_cells cells added and $resized_cells resized, of [dict size $states_before] in the start"
 
-# Legalize the new and resized cells alone
+# Legalize the new cells alone: every cell of the start, a resized one too, stays where it is
 set statuses {}
 foreach inst [$block getInsts] {
-  if {![dict exists $changed_cells [$inst getName]]} {
+  if {[dict exists $states_before [$inst getName]]} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -251,7 +302,17 @@ dict for {name terms} [net_pins] {
     incr cleared
   }
 }
-puts "repair: wires of $cleared changed nets cleared"
+dict for {name unused} $wide_clock_nets {
+  if {![dict exists $changed_nets $name]} {
+    dict set changed_nets $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+}
+puts "repair: wires of $cleared changed nets cleared, the widened clock nets among them"
 
 # Clear every other signal wire too when asked. With the other wires in place the detailed router
 # still starts a full pass, and stood at over 700,000 violations and 25 GB a third of the way in.

@@ -71,10 +71,10 @@ $(ECO_SLEW_RUNS): eco-data-slew-%: $(ECO_PLATFORM)
 	  LIMIT_PS=$(ECO_SLEW_LIMIT_PS) LABEL='$(subst -, ,$*)' \
 	  $(ECO_OPENROAD) -log $(ECO_WORK)/data_slew_$*.log scripts/eco_data_slew.tcl
 
-# Run all three, and fail after the last one if any failed
+# Run all four, and fail after the last one if any failed
 eco-checks:
 	@failed=""; \
-	for target in eco-change-share eco-hold-share eco-frozen-cells; do \
+	for target in eco-change-share eco-hold-share eco-frozen-cells eco-data-slew; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: FAIL,$$failed"; exit 1; fi; \

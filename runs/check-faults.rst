@@ -108,3 +108,21 @@ gate and the 71 buffers and inverters of the tree behind the gate::
 Like changes made to the clock-tree database of another rebuild also
 failed the three checks. A missing database stops each check with ``FAIL``
 and exit code 1.
+
+The fourth ECO check, ``scripts/eco_data_slew.tcl`` (``make eco-data-slew``),
+was written after the first ECO's sign-off run. It was run on that ECO's
+final database (clean build of d4c7b53 and its ECO, :doc:`eco-first`) with
+sign-off's extraction at SS, in the functional mode, where sign-off had
+found two data pins over 125 ps. It exited with 1 and named the same pins
+and figures as sign-off's ``electrical`` check::
+
+   eco slew: SS func: 185433 pins examined, worst data pin place17469/A at 127.8 ps, limit 125 ps
+   eco slew: SS func: clock-network pin over the limit (not a data net): clkbuf_leaf_3_clk/A 135.5 ps on clknet_1_0_0_clk
+   eco slew: SS func: clock-network pin over the limit (not a data net): clkbuf_leaf_2_clk/A 130.5 ps on clknet_1_0_0_clk
+   eco slew: SS func: data pin over the limit: place17469/A 127.8 ps on net17466
+   eco slew: SS func: data pin over the limit: place17470/Y 125.4 ps on net17466
+   eco slew: SS func: FAIL, 2 data pins over 125 ps
+
+A missing input (database, extraction, Liberty or SDC), a pin or port that
+the timer does not know, or a pin without a transition stops it with
+``FAIL`` and exit code 1. That path was read in the script, not run.

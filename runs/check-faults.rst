@@ -123,6 +123,11 @@ and figures as sign-off's ``electrical`` check::
    eco slew: SS func: data pin over the limit: place17470/Y 125.4 ps on net17466
    eco slew: SS func: FAIL, 2 data pins over 125 ps
 
-A missing input (database, extraction, Liberty or SDC), a pin or port that
-the timer does not know, or a pin without a transition stops it with
-``FAIL`` and exit code 1. That path was read in the script, not run.
+A missing input stops it with ``FAIL`` and exit code 1; this was run with
+a database path that does not exist::
+
+   eco slew: SS func: FAIL, cannot read /nonexistent.odb
+
+A pin or port that the timer does not know, or a pin without a
+transition, also stops it with ``FAIL``; that path was read in the script,
+not run.

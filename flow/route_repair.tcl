@@ -209,11 +209,12 @@ dict for {name state} $states_before {
 }
 puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before]"
 
-# Undo each resize that no longer fits in its place, so that no cell of the start moves. A resized
-# cell fits when it lies inside a row and overlaps no cell of the start, the resizes accepted before
-# it included. The first check, against unchanged cells and the core's right edge alone, let two
-# resized neighbours overlap and cells pass the L's inner row ends, and the legalizer then moved
-# 5 cells of the start (runs/signoff-fourth.rst).
+# Undo each resize that no longer fits in its place, so that no cell of the start moves. Every cell
+# of the start holds its own footprint, a resized one its footprint before the resize; a resize is
+# kept when the larger footprint lies inside a row and overlaps no footprint but its own, the resizes
+# kept before it included. The first check, against unchanged cells and the core's right edge alone,
+# let two resized neighbours overlap and cells pass the L's inner row ends, and the legalizer then
+# moved 5 cells of the start (runs/signoff-fourth.rst).
 set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -222,10 +223,16 @@ foreach row [$block getRows] {
 set taken {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $states_before $name] && ![dict exists $changed_cells $name]} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  if {![dict exists $states_before $name]} {
+    continue
   }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {[dict exists $changed_cells $name]} {
+    set x1 [expr {$x0 + [[[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]] getWidth]}]
+  }
+  dict set taken [$box yMin] $name [list $x0 $x1]
 }
 set undone 0
 foreach name [lsort [dict keys $changed_cells]] {
@@ -244,17 +251,16 @@ foreach name [lsort [dict keys $changed_cells]] {
       }
     }
   }
-  if {$fits && [dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+  if {$fits} {
+    dict for {other span} [dict get $taken $y] {
+      if {$other ne $name && [lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
         set fits 0
         break
       }
     }
   }
   if {$fits} {
-    dict lappend taken $y [list [$box xMin] [$box xMax]]
-
+    dict set taken $y $name [list [$box xMin] [$box xMax]]
   } else {
     $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
     dict unset changed_cells $name

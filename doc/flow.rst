@@ -434,11 +434,19 @@ Repair after routing
 each corner writes the hold endpoints under 3 ps on the flow's own
 extraction. The repair session then takes out the fill and decap cells,
 repairs transitions, puts one BUFx2 in front of each listed endpoint and
-repairs setup. Flop and clock gate sizes are barred, clock nets are left
-alone, a resize that no longer fits in its place is undone, and only new
-and resized cells are legalized, with every other cell locked. Nets whose
-pins changed lose their wires, global routing runs incrementally, and the
-block is routed in detail and filled again.
+repairs setup. Transitions are repaired to 80% of the limit
+(``REPAIR_SLEW_MARGIN = 20``), since the first ECO's reroute added up to
+13.6% to pins that had met 90% (``runs/eco-first.rst``). Flop and clock
+gate sizes are barred, and clock cells are left alone. Every cell of the
+start holds its footprint, a resized one its footprint before the resize;
+a resize is kept only if its larger footprint lies inside a row and meets
+no other footprint, and is undone otherwise. Only the new cells are
+legalized, with every cell of the start locked, so that none moves. Clock
+nets whose edge at a load is over ``REPAIR_CLOCK_NDR_PS`` (110 ps in the
+ECO) get a rule of double spacing, which the detailed route
+draws: their cells, places and sinks stay as they are. Nets whose pins
+changed lose their wires, global routing runs incrementally, and the block
+is routed in detail and filled again.
 
 The detailed router does not route such a change alone on this block: with
 ten new buffers it began a full pass and reached 706,185 violations and

@@ -19,7 +19,9 @@ first tapeout goes without it.
 
 The ECO revision is a scripted timing ECO on a copy of the base's routed
 database. It adds hold buffers and resizes or buffers cells to meet the
-tighter transition limit, in free sites only. Its sign-off compares it with
+tighter transition limit, in free sites only, and reroutes the block. Clock
+nets whose edge was over 110 ps get wires at double spacing; the
+clock tree's cells, places and sinks do not change. Its sign-off compares it with
 the base and fails if the ports, the pins and their order, the outline, the
 logic, the clock tree or the place of any cell of the base differs. A
 floorplan, power plan and pin assignment that you make for one revision

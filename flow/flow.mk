@@ -111,7 +111,7 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # changed block. In the first ECO two data pins met the 10% margin's 112.5 ps before the reroute
 # and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
 REPAIR_SLEW_MARGIN ?= 20
-# Clock nets slower than this at a load get wires of double width and spacing (none if empty)
+# Clock nets slower than this at a load get wires of double spacing (none if empty)
 REPAIR_CLOCK_NDR_PS ?=
 REPAIR_GUIDES ?= all
 REPAIR_WIRES ?= all

@@ -114,15 +114,17 @@ set_dont_use [get_lib_cells {*/SDFH* */DFF* */ASYNC* */DHL* */DLL* */ICG*}]
 puts "repair: $kept clock nets kept from change, flop and clock gate sizes barred"
 extract_routed repair_start
 
-# Give clock nets whose edge at a load is slower than the given figure a rule of double width and
-# spacing, so that the detailed route lowers their resistance. Their cells, places and sinks stay as
+# Give clock nets whose edge at a load is slower than the given figure a rule of double spacing, so
+# that the detailed route lowers their coupling capacitance. Their cells, places and sinks stay as
 # they are: the router draws their wires again, as it does every net's. With 15 leaf buffers over
 # 175 um, clknet_2_2_0_gen_lane[1].u_lane.lane_clk of the clean build of c00982c read 127.5 ps at SS
 # (runs/signoff-fourth.rst), over the production stepping's 125 ps, which the SDC cannot keep off
-# the clock tree's pins.
+# the clock tree's pins. A rule of double width as well left 6 RECTONLY violations on M4 and M5
+# that 22 passes of the router did not clear (6 to 15 from the fifth pass on); the tree builder's
+# own rule on the root nets, double spacing alone, routes clean on this block.
 set wide_clock_nets {}
 if {[env_var_exists_and_non_empty REPAIR_CLOCK_NDR_PS]} {
-  create_ndr -name repair_clock_wide -width {*2} -spacing {*2}
+  create_ndr -name repair_clock_spaced -spacing {*2}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -138,13 +140,13 @@ if {[env_var_exists_and_non_empty REPAIR_CLOCK_NDR_PS]} {
       }
     }
     if {$worst > $::env(REPAIR_CLOCK_NDR_PS)} {
-      assign_ndr -ndr repair_clock_wide -net [$net getName]
+      assign_ndr -ndr repair_clock_spaced -net [$net getName]
       dict set wide_clock_nets [$net getName] 1
-      puts [format "repair: clock net %s at %.1f ps gets double width and spacing" [$net getName] $worst]
+      puts [format "repair: clock net %s at %.1f ps gets double spacing" [$net getName] $worst]
     }
   }
 }
-puts "repair: [dict size $wide_clock_nets] clock nets widened"
+puts "repair: [dict size $wide_clock_nets] clock nets spaced"
 
 # Open the global routes for changes
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -318,7 +320,7 @@ dict for {name unused} $wide_clock_nets {
     }
   }
 }
-puts "repair: wires of $cleared changed nets cleared, the widened clock nets among them"
+puts "repair: wires of $cleared changed nets cleared, the spaced clock nets among them"
 
 # Clear every other signal wire too when asked. With the other wires in place the detailed router
 # still starts a full pass, and stood at over 700,000 violations and 25 GB a third of the way in.

@@ -10,7 +10,8 @@ made without running anything. Each of their cases was then built as a test
 and run on the RTL. Rows R21 to R24 come from a reading of the routed block
 and its first whole sign-off run, rows R25 to R29 from the plan of the
 production-stepping ECO and its first runs, and rows R30 and R31 from the
-clean build of d4c7b53, its ECO and their sign-off runs.
+clean build of d4c7b53, its ECO and their sign-off runs, and row R32 from
+the ECO of the clean build of c00982c.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -360,3 +361,17 @@ clean build of d4c7b53, its ECO and their sign-off runs.
        the mean of its loads and the driver, and runs again after balancing.
      - ECO sign-off, ``electrical`` at SS, TT and FF on the clean build of
        c00982c (``runs/signoff-fourth.rst``).
+   * - R32
+     - Two neighbouring cells are both resized by the ECO. The first keeps
+       its larger size, the second is undone because it would overlap, and
+       the first then overlaps the second's old footprint; the legalizer
+       moves cells of the start, which the frozen placement forbids. The
+       first check moved 5 cells of the start, and the second stopped in
+       legalization on such a pair.
+     - High
+     - Every cell of the start holds its footprint, a resized one its
+       footprint before the resize, and a resize is kept only if its larger
+       footprint lies inside a row and meets no other footprint. Every cell
+       of the start stays locked while the new cells are legalized.
+     - The repair's own count of moved start cells, ``make eco-checks`` and
+       the ECO's sign-off, ``frozen`` (``runs/signoff-fourth.rst``).

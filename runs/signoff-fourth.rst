@@ -82,3 +82,46 @@ The worst setup path at SS is a port path, ``out_ready`` to
 ``u_vertex_out.out_data[24]``, at +10.0 ps. The worst hold path at FF
 runs from ``u_control_registers.microcode_data[37]`` into a microcode
 macro, at +10.5 ps. The 10.0 ps of setup at SS is what the ECO has to keep.
+
+ECO
+---
+
+The listing sessions found no hold endpoint under 3 ps at either corner
+with the ECO's 10 ps of hold uncertainty, so the ECO adds no hold buffer:
+the base's worst hold at FF is +10.5 ps with 5 ps of uncertainty. The
+repair with the 20% slew margin added 1,216 buffers and resized 174 cells.
+Three attempts stopped before a usable database; each is kept here.
+
+.. list-table:: ECO attempts on the base of c00982c
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Commit
+     - Change
+     - Outcome
+   * - c00982c
+     - The ECO stage as ``make signoff`` ran it
+     - ``repair: 5 cells of the start moved``: the fit check of the resizes
+       compared with unchanged cells and the core's right edge alone. The
+       stage was stopped in its detailed route, since the frozen placement
+       would fail, and ``make signoff`` ended ``signoff: FAIL in eco-stage
+       views`` after the base's sign-off and checks had passed.
+   * - d6535f1
+     - Resizes checked against rows and earlier resizes, resized cells
+       locked; clock nets over 110 ps at double width and spacing
+     - Stopped in legalization: ``place16403 (BUFx3_ASAP7_75t_R) overlaps
+       place16393 (BUFx4_ASAP7_75t_R)``, DPL-0033. ``place16403``'s resize
+       was undone after ``place16393``'s had been kept over its footprint.
+   * - 402035c
+     - Each start cell holds its footprint before the resize
+     - ``repair: 0 cells of the start moved``, 48 resizes undone, 1,216
+       cells added and 126 resized. The two clock nets over 110 ps
+       (``clknet_2_2_0_gen_lane[1].u_lane.lane_clk`` at 127.5 ps and
+       ``gen_lane[0].u_clip_pack.retire_clk`` at 118.8 ps) got double width
+       and spacing. The detailed route went from 15,985 violations to 79
+       after its fourth pass and then stayed at 6 to 15 up to its 22nd
+       (3 RECTONLY on M4 and 3 on M5); it was stopped there.
+   * - 2b42624
+     - Double spacing alone on those clock nets, the tree builder's own
+       rule on the root nets
+     - ECO_RESULT

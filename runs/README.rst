@@ -20,29 +20,32 @@ layout, and their area is the cell and macro area that sign-off reports.
 
 .. table:: Runs
 
-   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
-   Run                Date        Stage reached            WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC  Area (um2)
-   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
-   `synth-lanes2`_    2026-12-19  Synthesis                n/a       n/a       n/a         n/a       n/a  23,432 (Liberty)
-   `place-first`_     2026-12-19  Detailed place           -247      -6.55     10.7        1.18      n/a  24,432 (53.7%)
-   `l-outline`_       2026-12-20  Global place             n/a       n/a       n/a         n/a       n/a  n/a
-   `check-faults`_    2026-12-20  Checks only              n/a       n/a       n/a         n/a       n/a  n/a
-   `place-second`_    2026-12-20  Detailed place           -181      -2.00     15.8        1.20      n/a  24,451 (54.0%)
-   `place-third`_     2026-12-20  Detailed place           -20       -0.05     21.8        1.23      n/a  24,453 (54.0%)
-   `cts-first`_       2026-12-20  Clock tree               -615      n/a       failed      n/a       n/a  n/a
-   `cts-second`_      2026-12-20  Clock tree               -10.0     -0.28     5.6/5.0     n/a       n/a  25,417 (56.1%)
-   `route-first`_     2026-12-20  Global route             +0.2      0.00      n/a         0         n/a  25,459 (56.2%)
-   `route-second`_    2026-12-20  GDS                      -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
-   `signoff-first`_   2026-12-20  Checks only              -3.0      -0.01     -5.5/-12.6  n/a       0    25,300 (55.9%)
-   `repair-first`_    2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
-   `signoff-second`_  2026-12-20  GDS and sign-off         -3.0      -0.01     -5.5/-12.6  0         0    25,300 (55.9%)
-   `synth-names`_     2026-12-20  Synthesis                n/a       n/a       n/a         n/a       n/a  23,478 (Liberty)
-   `route-third`_ 20  2026-12-20  GDS                      +18.4     0.00      +33.4/+2.5  0         0    n/a
-   `route-third`_ 5   2026-12-20  GDS and sign-off         +18.5     0.00      +4.7/-6.5   0         0    25,260 (55.8%)
-   `repair-second`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a         n/a       n/a  n/a
-   `signoff-third`_   2026-12-20  GDS and sign-off         +14.4     0.00      +38.8/+3.4  0         0    25,588 (56.5%)
-   `eco-first`_       2026-12-20  ECO, GDS and sign-off    +10.6     0.00      +31.7/+3.0  0         0    25,610 (56.6%)
-   =================  ==========  =======================  ========  ========  ==========  ========  ===  ================
+   =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
+   Run                Date        Stage reached            WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC    Area (um2)
+   =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
+   `synth-lanes2`_    2026-12-19  Synthesis                n/a       n/a       n/a          n/a       n/a    23,432 (Liberty)
+   `place-first`_     2026-12-19  Detailed place           -247      -6.55     10.7         1.18      n/a    24,432 (53.7%)
+   `l-outline`_       2026-12-20  Global place             n/a       n/a       n/a          n/a       n/a    n/a
+   `check-faults`_    2026-12-20  Checks only              n/a       n/a       n/a          n/a       n/a    n/a
+   `place-second`_    2026-12-20  Detailed place           -181      -2.00     15.8         1.20      n/a    24,451 (54.0%)
+   `place-third`_     2026-12-20  Detailed place           -20       -0.05     21.8         1.23      n/a    24,453 (54.0%)
+   `cts-first`_       2026-12-20  Clock tree               -615      n/a       failed       n/a       n/a    n/a
+   `cts-second`_      2026-12-20  Clock tree               -10.0     -0.28     5.6/5.0      n/a       n/a    25,417 (56.1%)
+   `route-first`_     2026-12-20  Global route             +0.2      0.00      n/a          0         n/a    25,459 (56.2%)
+   `route-second`_    2026-12-20  GDS                      -3.0      -0.01     -5.5/-12.6   0         0      25,300 (55.9%)
+   `signoff-first`_   2026-12-20  Checks only              -3.0      -0.01     -5.5/-12.6   n/a       0      25,300 (55.9%)
+   `repair-first`_    2026-12-20  Detailed route, stopped  n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-second`_  2026-12-20  GDS and sign-off         -3.0      -0.01     -5.5/-12.6   0         0      25,300 (55.9%)
+   `synth-names`_     2026-12-20  Synthesis                n/a       n/a       n/a          n/a       n/a    23,478 (Liberty)
+   `route-third`_ 20  2026-12-20  GDS                      +18.4     0.00      +33.4/+2.5   0         0      n/a
+   `route-third`_ 5   2026-12-20  GDS and sign-off         +18.5     0.00      +4.7/-6.5    0         0      25,260 (55.8%)
+   `repair-second`_   2026-12-20  Detailed route, stopped  n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-third`_   2026-12-20  GDS and sign-off         +14.4     0.00      +38.8/+3.4   0         0      25,588 (56.5%)
+   `eco-first`_       2026-12-20  ECO, GDS and sign-off    +10.6     0.00      +31.7/+3.0   0         0      25,610 (56.6%)
+   `hold-cells`_      2026-12-20  Global route             -52.0     n/a       n/a          0         n/a    n/a
+   `signoff-fourth`_  2026-12-20  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
+ECO_ROW
+   =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
 .. _place-first: place-first.rst
@@ -62,10 +65,11 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _repair-second: route-repair-second.rst
 .. _signoff-third: signoff-third.rst
 .. _eco-first: eco-first.rst
+.. _hold-cells: hold-cells.rst
+.. _signoff-fourth: signoff-fourth.rst
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which
-the ``record`` check holds later runs to within 2%. It was written by the
-second sign-off run of ``signoff-third``, on the clean build of d4c7b53,
-with the pending list of 538b062, and its ``medellin_ge_eco`` rows by the
-ECO's sign-off run of ``eco-first``.
+the ``record`` check holds later runs to within 2%. Its ``medellin_ge``
+rows were written by a run with ``--record`` on the clean build of c00982c
+(``signoff-fourth``), and its ``medellin_ge_eco`` rows ECO_CSV.

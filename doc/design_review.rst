@@ -10,8 +10,8 @@ made without running anything. Each of their cases was then built as a test
 and run on the RTL. Rows R21 to R24 come from a reading of the routed block
 and its first whole sign-off run, rows R25 to R29 from the plan of the
 production-stepping ECO and its first runs, and rows R30 and R31 from the
-clean build of d4c7b53, its ECO and their sign-off runs, and row R32 from
-the ECO of the clean build of c00982c.
+clean build of d4c7b53, its ECO and their sign-off runs, and rows R32 and
+R33 from the ECO of the clean build of c00982c.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -375,3 +375,15 @@ the ECO of the clean build of c00982c.
        of the start stays locked while the new cells are legalized.
      - The repair's own count of moved start cells, ``make eco-checks`` and
        the ECO's sign-off, ``frozen`` (``runs/signoff-fourth.rst``).
+   * - R33
+     - The ECO's repair reads the extraction of the routed start, which has
+       no parasitics for the nets that the repair makes. The timer falls
+       back to wire-load models for them, so a new BUFx2 drove 7 loads over
+       88.8 um and read 131.8 ps at SS once routed.
+     - High
+     - Open. Three threshold swaps on the routed ECO, which keep every wire,
+       brought every data pin under 125 ps on a copy (worst 121.9 ps), and
+       are not applied yet. Judging the new nets on global-route parasitics
+       before the detailed route is the fix at the cause; it is not built.
+     - ECO sign-off, ``electrical`` at SS, and ``make eco-data-slew``
+       (``runs/signoff-fourth.rst``): open.

@@ -486,3 +486,16 @@ macro, at least 14 um of free space before each macro's pins, each port on
 its edge and layers, signals on M2 to M7 and the supply on M8 and M9, and
 eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop
 once, within 10% of each other in length, with the AXI domain on one chain.
+
+``make eco-checks`` holds the ECO's database to the production stepping's
+limits that sign-off does not measure: the share of the base's instances
+added or resized (at most 4%), the hold buffers' share of the cell area
+(under 10%), no flop, macro or clock cell moved and no clock net changed,
+and ``make eco-data-slew``. That last one stands in for sign-off's
+``electrical`` on the data nets alone: the SDC can set the 125 ps limit only
+on the whole design, and OpenSTA then holds the clock tree's pins to it as
+well, even when the limit is given with ``-data_path``. It times the ECO at
+each corner and mode, one session each, on sign-off's extraction, and fails
+on any pin of a net that is not a clock net over 125 ps; clock-tree pins
+over it are listed. Each of the four was seen to fail on a bad input
+(``runs/check-faults.rst``).

@@ -44,7 +44,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `eco-first`_       2026-12-20  ECO, GDS and sign-off    +10.6     0.00      +31.7/+3.0   0         0      25,610 (56.6%)
    `hold-cells`_      2026-12-20  Global route             -52.0     n/a       n/a          0         n/a    n/a
    `signoff-fourth`_  2026-12-20  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
-ECO_ROW
+   `signoff-fourth`_  2026-12-20  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -72,4 +72,4 @@ ECO_ROW
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which
 the ``record`` check holds later runs to within 2%. Its ``medellin_ge``
 rows were written by a run with ``--record`` on the clean build of c00982c
-(``signoff-fourth``), and its ``medellin_ge_eco`` rows ECO_CSV.
+(``signoff-fourth``), and its ``medellin_ge_eco`` rows by the ECO's sign-off run with ``--record`` in the same record.

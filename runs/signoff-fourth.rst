@@ -124,4 +124,82 @@ Three attempts stopped before a usable database; each is kept here.
    * - 2b42624
      - Double spacing alone on those clock nets, the tree builder's own
        rule on the root nets
-     - ECO_RESULT
+     - 0 cells of the start moved; the detailed route converged to no
+       violation in 50 minutes (``repair: 56252 nets rerouted, 55036 of
+       them cleared by the repair``). This is the ECO revision below.
+
+Base's release run
+------------------
+
+``signoff run signoff/medellin_ge.toml --release`` on the base's databases,
+after the ``--record`` run (``SIGNOFF PASS medellin_ge: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record``)::
+
+   SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+ECO revision
+------------
+
+``make eco`` ran in a clone of 2b42624 on a copy of the base's build, whose
+stage hashes matched, so only the ECO ran. A first sign-off run of the ECO
+with ``--only electrical,slack,frozen``::
+
+   PASS  frozen       7 of 7 items passed, 85 s
+   OPEN  electrical   11 of 13 items passed, 103 s
+        fail slew/func/SS: 10 pins over; worst gen_lane[1].u_lane.w2_result[23]$_DFF_P_/D 0.1318 ns (at most 0.125), _40831_/A 0.1264 ns (at most 0.125) [...]
+        fail slew/shift/SS: 10 pins over; [...]
+   PASS  slack        42 of 42 items passed, 104 s
+   figures: period_ns=1.25 setup_slack_ns=0.002026 hold_slack_ns=0.000155
+
+The two spaced clock nets no longer break 125 ps at any corner. The ten
+pins over it are data pins of three nets, which ``make eco-data-slew``
+names (SS, functional mode)::
+
+   eco slew: SS func: data pin over the limit: place16776/Y 125.1 ps on net16772
+   eco slew: SS func: data pin over the limit: gen_lane[1].u_lane.w2_result[23]$_DFF_P_/D 131.8 ps on net26547
+   eco slew: SS func: data pin over the limit: _45839_/A1 126.2 ps on net26547
+   (six more pins of net26547 at 126.0 to 126.3 ps)
+   eco slew: SS func: data pin over the limit: _40831_/A 126.4 ps on net26918
+   eco slew: SS func: FAIL, 10 data pins over 125 ps
+
+``net26547`` is driven by ``load_slew26551``, a BUFx2 (LVT) that the ECO's
+repair added to drive 7 loads over 88.8 um of wire. The repair reads the
+extraction of the start, which holds no parasitics for the nets that it
+makes, and the timer then falls back to wire-load models (EST-0027 in the
+repair's log), so it judged these nets far too kindly. ``net26918`` and
+``net16772`` are single-load nets of 69.4 and 45.6 um behind RVT BUFx2
+drivers. At TT and FF no data pin is over (worst 93.2 and 90.4 ps).
+
+A third attempt was measured on a copy and not applied. Three threshold
+swaps keep every footprint, pin and wire of the kit's cells:
+``load_slew26551`` from LVT to SLVT, ``wire26922`` and ``place16776`` from
+RVT to LVT. On sign-off's SS extraction, with the SLVT Liberty added, the
+project's check then passed::
+
+   eco slew: SS func, Vt trial: 180902 pins examined, worst data pin place16828/A at 121.9 ps, limit 125 ps
+   eco slew: SS func, Vt trial: PASS, no data pin over 125 ps (0 clock-network pins over it)
+
+The ECO's flow, views and checks read only the LVT and RVT libraries, so
+the swaps need those lists widened, a new GDS and a new sign-off run; they
+did not fit in this session.
+
+``make eco-checks`` on the ECO (``eco-data-slew`` on the first run's
+extraction)::
+
+   eco change: 1342 of 52116 base instances added or resized (2.58%), limit 4%
+   eco change: PASS
+   eco hold: 4760 hold buffers, 4760 of the base's and 0 of the ECO's
+   eco hold: 483.0 um2 of 6831.8 um2 cell area (7.07%), limit under 10%
+   eco hold: PASS
+   eco frozen: 0 of 6039 frozen cells and 0 of 447 clock nets changed, limit 0
+   eco frozen: PASS
+   eco slew: FAIL
+   eco-checks: FAIL, eco-data-slew
+
+``make physical-check`` on the ECO::
+
+   physical: 53315 placed cells and 17 macros, +6.6% from 50000
+   physical: starting utilization 52.8% (limit 53% +/-1), now 56.5% (6832 um2 cells, 18769 um2 macros)
+   physical: PASS
+
+The ECO's whole sign-off run had not ended when this record was written.

@@ -202,4 +202,62 @@ extraction)::
    physical: starting utilization 52.8% (limit 53% +/-1), now 56.5% (6832 um2 cells, 18769 um2 macros)
    physical: PASS
 
-The ECO's whole sign-off run had not ended when this record was written.
+``signoff run signoff/medellin_ge_eco.toml --record`` on the ECO, with the
+ten pins listed in ``signoff/pending``::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 137 s
+   PASS  crossings    4 of 4 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  parasitics   3 of 3 items passed, 186 s
+   OPEN  electrical   11 of 13 items passed, 186 s
+   PASS  slack        42 of 42 items passed, 194 s
+   PASS  corners      11 of 11 items passed, 199 s
+   PASS  frozen       7 of 7 items passed, 260 s
+   PASS  lvs          7 of 7 items passed, 349 s
+   PASS  bench        15 of 15 items passed, 1103 s
+   PASS  macros       19 of 19 items passed, 1128 s
+   PASS  coverage     3 of 3 items passed, 1128 s
+   PASS  routing      6 of 6 items passed, 1294 s
+   PASS  rtl          7 of 7 items passed, 1363 s
+   PASS  power        3 of 3 items passed, 1436 s
+   PASS  exceptions   3 of 3 items passed, 1521 s
+   PASS  clocks       16 of 16 items passed, 1522 s
+   PASS  constrained  19 of 19 items passed, 1522 s
+   PASS  sdc          22 of 22 items passed, 1523 s
+   PASS  gatesim      24 of 24 items passed, 1548 s
+   PASS  ir           2 of 2 items passed, 1607 s
+   PASS  drc          3 of 3 items passed, 1613 s
+   PASS  mutants      2 of 2 items passed, 1620 s
+   SIGNOFF OPEN medellin_ge_eco (not signed off): 28 passed; open: electrical;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks on the ECO (``make physical-check scan-sim x-check
+ir-regions`` with the ECO's database and sign-off folder) passed: 53,315
+placed cells, 79,215 flop states shifted with no mismatch, no unknown
+output after reset, and a worst region of 2.94% (VSS, southwest). ``make
+views-eco`` wrote the ECO's views into ``build/views/eco`` and read back
+all seven; the base's were written by the clean ``make signoff``.
+
+.. table:: Base against ECO, sign-off figures
+
+   ===========================================  ===============  ===============
+   Figure                                       Base             ECO
+   ===========================================  ===============  ===============
+   Setup, SS / TT / FF, both modes              +10.0 / +168.0   +2.0 / +180.6
+                                                / +255.7 ps      / +262.3 ps
+   Hold, SS / TT / FF, both modes               +17.9 / +15.4    +19.2 / +14.2
+                                                / +10.5 ps       / +0.2 ps
+   Hold uncertainty                             5 ps             10 ps
+   Transition over 125 ps (ECO's limit)         n/a (160 ps)     10 data pins at SS
+   Placed cells                                 52,099           53,315
+   Cell area                                    6,723.9 um2      6,831.8 um2
+   Hold cells, share of cell area               7.19%            7.07%
+   Signal wire                                  450,895 um       452,107 um
+   Static drop, worst region                    2.94%            2.94%
+   Power, workload at TT                        113.5 mW         113.6 mW
+   ===========================================  ===============  ===============

@@ -367,3 +367,8 @@ Known limitations
   figure that rests on it is an estimate.
 * ASAP7 has one set of extraction rules, so the two SPEF files of a
   revision hold the same parasitics.
+* The ECO revision is not signed off: ten data pins on three nets read up
+  to 131.8 ps at SS, over the production stepping's 125 ps
+  (``signoff/pending``). Its views are written from that database. Its hold
+  slack at FF with 10 ps of uncertainty is +0.2 ps, so a top that times it
+  with more hold pessimism than the block's sign-off will see misses there.

@@ -166,9 +166,10 @@ names (SS, functional mode)::
 repair added to drive 7 loads over 88.8 um of wire. The repair reads the
 extraction of the start, which holds no parasitics for the nets that it
 makes, and the timer then falls back to wire-load models (EST-0027 in the
-repair's log), so it judged these nets far too kindly. ``net26918`` and
-``net16772`` are single-load nets of 69.4 and 45.6 um behind RVT BUFx2
-drivers. At TT and FF no data pin is over (worst 93.2 and 90.4 ps).
+repair's log), so it judged these nets far too kindly. ``net26918`` is a
+single-load net of 69.4 um behind ``wire26922``, an RVT BUFx2 that the
+repair also added. ``net16772`` is a net of the base, 45.2 um routed there
+and 45.6 um after the ECO's reroute, behind ``place16776``, an RVT BUFx2. At TT and FF no data pin is over (worst 93.2 and 90.4 ps).
 
 A third attempt was measured on a copy and not applied. Three threshold
 swaps keep every footprint, pin and wire of the kit's cells:

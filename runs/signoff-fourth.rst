@@ -181,8 +181,8 @@ project's check then passed::
    eco slew: SS func, Vt trial: PASS, no data pin over 125 ps (0 clock-network pins over it)
 
 The ECO's flow, views and checks read only the LVT and RVT libraries, so
-the swaps need those lists widened, a new GDS and a new sign-off run; they
-did not fit in this session.
+the swaps need those lists widened, a new GDS and a new sign-off run; none
+of that is done yet.
 
 ``make eco-checks`` on the ECO (``eco-data-slew`` on the first run's
 extraction)::

@@ -44,6 +44,10 @@ layout, and their area is the cell and macro area that sign-off reports.
    `eco-first`_       2026-12-20  ECO, GDS and sign-off    +10.6     0.00      +31.7/+3.0   0         0      25,610 (56.6%)
    `hold-cells`_      2026-12-20  Global route             -52.0     n/a       n/a          0         n/a    n/a
    `signoff-fourth`_  2026-12-20  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
+   `signoff-fourth`_  2026-12-20  Checks only              +10.0     0.00      +17.9/+10.5  n/a       0      25,493 (56.3%)
+   `signoff-fourth`_  2026-12-20  ECO repair, stopped      n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-fourth`_  2026-12-20  ECO legalize, failed     n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-fourth`_  2026-12-20  ECO route, stopped       n/a       n/a       n/a          n/a       6      n/a
    `signoff-fourth`_  2026-12-20  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
@@ -67,6 +71,12 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _eco-first: eco-first.rst
 .. _hold-cells: hold-cells.rst
 .. _signoff-fourth: signoff-fourth.rst
+
+The four rows of ``signoff-fourth`` after the base's are the base's
+``--record`` and ``--release`` runs on the same databases, and the three ECO
+attempts that stopped: at c00982c after its repair moved 5 cells of the
+start, at d6535f1 in legalization, and at 402035c in a detailed route that
+stayed at 6 to 15 violations. The last row is the ECO of 2b42624.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

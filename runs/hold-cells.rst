@@ -55,6 +55,27 @@ Figures
    Setup at global route, flow's repair, worst         -51.4 ps            -52.0 ps
    ==================================================  ==================  ==================
 
+The clock step's own lines in the trial (``4_1_cts.log``)::
+
+   clock: split clknet_1_0__leaf_gen_lane\[0\].u_clip_pack.record_clk, 17 loads at 110.3 ps
+   clock: split clknet_2_1_0_gen_lane\[0\].u_lane.lane_clk, 19 loads at 214.6 ps
+   clock: split clknet_3_4_0_clk_regs, 6 loads at 128.8 ps
+   clock: split clknet_port, 2 loads at 109.1 ps
+   clock: split delaynet_30_clk, 3 loads at 100.8 ps
+   clock: split clknet_1_0_0_clk, 3 loads at 110.1 ps
+   clock: 12 buffers added on slow branch nets
+   clock: 0 buffers added on slow nets of the balanced tree
+
+and the global route's repair (``5_1_grt.log``), setup and then hold::
+
+       final |       3 |     137 |       15 |      0 |     7 |    +0.0% |  -52.016 |    -6458.5 |     -145.7 |      5 | s_axi_awready
+   [INFO RSZ-0046] Found 448 endpoints with hold violations.
+       final |     132 |      12 |            0 |    +0.2% | -113.755 | -5735.328 | u_axi_slave.request$_SDFF_PN0_/SE
+
+The repair's ``RSZ-0032`` line counts only its last pass (``Inserted 122
+hold buffers`` at the clock step), so the hold cells in the table above
+were counted in the databases, by the name ``hold*`` and the master.
+
 The worst setup figure of the global route's repair is ``s_axi_awready``
 in the flow's own session, which times both corners at once, leaves the
 scan enable free and counts the 15 ps margin; sign-off, one corner a

@@ -78,6 +78,13 @@ recorded it, and every main figure was within its 2%.
    DRC and router violations                    0                0
    ===========================================  ===============  ===============
 
+The hold cells' share of the base alone, by ``make eco-hold-share`` with
+the base's final database named as both databases::
+
+   eco hold: 4760 hold buffers, 4760 of the base's and 0 of the ECO's
+   eco hold: 483.2 um2 of 6723.9 um2 cell area (7.19%), limit under 10%
+   eco hold: PASS
+
 The worst setup path at SS is a port path, ``out_ready`` to
 ``u_vertex_out.out_data[24]``, at +10.0 ps. The worst hold path at FF
 runs from ``u_control_registers.microcode_data[37]`` into a microcode
@@ -237,6 +244,12 @@ ten pins listed in ``signoff/pending``::
    SIGNOFF OPEN medellin_ge_eco (not signed off): 28 passed; open: electrical;
      not applicable: antenna, rebuilt, levels, faults, record
 
+The routed picture of the ECO is ``signoff-fourth-eco.png``; its worst
+paths are ``signoff-fourth-eco-setup.txt`` (+2.0 ps at SS, ``u_sfu.feed_lane[0]``
+to ``u_sfu.decoded_c2[4]``) and ``signoff-fourth-eco-hold.txt`` (+0.2 ps at
+FF, ``u_sequencer.w_out_word[1]`` to a clip-and-pack store register of
+lane 0).
+
 The project's checks on the ECO (``make physical-check scan-sim x-check
 ir-regions`` with the ECO's database and sign-off folder) passed: 53,315
 placed cells, 79,215 flop states shifted with no mismatch, no unknown
@@ -261,4 +274,20 @@ all seven; the base's were written by the clean ``make signoff``.
    Signal wire                                  450,895 um       452,107 um
    Static drop, worst region                    2.94%            2.94%
    Power, workload at TT                        113.5 mW         113.6 mW
+   ===========================================  ===============  ===============
+
+.. table:: The ECO, first run (on d4c7b53's base) against this one (on c00982c's base)
+
+   ===========================================  ===============  ===============
+   Figure                                       eco-first        2b42624
+   ===========================================  ===============  ===============
+   Cells added / resized                        263 / 12         1,216 / 126
+   Share of the base's instances                0.50%            2.58%
+   Hold buffers added                           8                0
+   Hold cells' share of cell area               8.54%            7.07%
+   Setup at SS                                  +10.6 ps         +2.0 ps
+   Hold at FF (10 ps uncertainty)               +3.0 ps          +0.2 ps
+   Clock-tree pins over 125 ps at SS            2                0
+   Data pins over 125 ps at SS                  2 (127.8 ps)     10 (131.8 ps)
+   Start cells moved                            0                0
    ===========================================  ===============  ===============

@@ -42,7 +42,7 @@ ECO_SLEW_LIMIT_PS = 125
 ECO_SLEW_CORNERS = SS TT FF
 ECO_SLEW_MODES = func shift
 ECO_SLEW_LIBS_SS = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$SLOW_LIB_FILES)
-ECO_SLEW_LIBS_TT = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$TYPICAL_LIB_FILES)
+ECO_SLEW_LIBS_TT = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS)
 ECO_SLEW_LIBS_FF = $(shell . $(abspath $(ECO_PLATFORM)) && echo $$FAST_LIB_FILES)
 ECO_SLEW_SDC_func = constraints/func.sdc eco/margins.sdc
 ECO_SLEW_SDC_shift = constraints/shift.sdc eco/margins.sdc
@@ -51,13 +51,7 @@ ECO_SLEW_RUNS = $(foreach corner,$(ECO_SLEW_CORNERS),$(foreach mode,$(ECO_SLEW_M
 
 # The platform's Liberty lists, as the flow sees them, with the macros' views at every corner
 $(ECO_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/config.mk
-	@mkdir -p $(@D)
-	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) \
-	  $(addprefix print-,SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS) \
-	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $@.tmp
-	test `grep -c '="/' $@.tmp` -eq 4
-	echo 'export TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"' >> $@.tmp
-	mv $@.tmp $@
+	$(call orfs_exports,$@,SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 
 eco-data-slew: $(ECO_PLATFORM)
 	@$(MAKE) --no-print-directory -k -j3 $(ECO_SLEW_RUNS) && echo "eco slew: PASS at every corner and mode" \

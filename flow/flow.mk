@@ -68,6 +68,17 @@ $(eval $(call flow_hash,cts,$(CTS_INPUTS),place))
 $(eval $(call flow_hash,route,$(ROUTE_INPUTS),cts))
 $(eval $(call flow_hash,final,$(FINAL_INPUTS),route))
 
+# Write ORFS variables, as the flow sees them, into a shell file of exports; $(1) the file, $(2) the
+# variables. Fail unless each one holds a path, and replace the file only when its content changes, so
+# that a new flow setting does not remake what reads it.
+define orfs_exports
+	@mkdir -p $(dir $(1))
+	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) $(addprefix print-,$(2)) \
+	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $(1).tmp
+	test `grep -c '="/' $(1).tmp` -eq $(words $(2))
+	if cmp -s $(1).tmp $(1); then rm $(1).tmp; else mv $(1).tmp $(1); fi
+endef
+
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@echo "flow: synthesis"
@@ -110,6 +121,9 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # Slew is repaired on the extraction of the start, ahead of a detailed route that reroutes the
 # changed block. In the first ECO two data pins met the 10% margin's 112.5 ps before the reroute
 # and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
+# The margin does not reach the nets that the repair itself makes: the extraction has no parasitics
+# for them, the timer takes wire-load models (EST-0027), and one such net read 131.8 ps routed
+# (runs/signoff-fourth.rst).
 REPAIR_SLEW_MARGIN ?= 20
 # Clock nets slower than this at a load get wires of double spacing (none if empty)
 REPAIR_CLOCK_NDR_PS ?=

@@ -122,7 +122,7 @@ extract_routed repair_start
 # the clock tree's pins. A rule of double width as well left 6 RECTONLY violations on M4 and M5
 # that 22 passes of the router did not clear (6 to 15 from the fifth pass on); the tree builder's
 # own rule on the root nets, double spacing alone, routes clean on this block.
-set wide_clock_nets {}
+set spaced_clock_nets {}
 if {[env_var_exists_and_non_empty REPAIR_CLOCK_NDR_PS]} {
   create_ndr -name repair_clock_spaced -spacing {*2}
   foreach net [$block getNets] {
@@ -141,12 +141,12 @@ if {[env_var_exists_and_non_empty REPAIR_CLOCK_NDR_PS]} {
     }
     if {$worst > $::env(REPAIR_CLOCK_NDR_PS)} {
       assign_ndr -ndr repair_clock_spaced -net [$net getName]
-      dict set wide_clock_nets [$net getName] 1
+      dict set spaced_clock_nets [$net getName] 1
       puts [format "repair: clock net %s at %.1f ps gets double spacing" [$net getName] $worst]
     }
   }
 }
-puts "repair: [dict size $wide_clock_nets] clock nets spaced"
+puts "repair: [dict size $spaced_clock_nets] clock nets spaced"
 
 # Open the global routes for changes
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -310,7 +310,7 @@ dict for {name terms} [net_pins] {
     incr cleared
   }
 }
-dict for {name unused} $wide_clock_nets {
+dict for {name unused} $spaced_clock_nets {
   if {![dict exists $changed_nets $name]} {
     dict set changed_nets $name 1
     set wire [[$block findNet $name] getWire]

@@ -58,11 +58,7 @@ $(VIEWS_DB) $(VIEWS_GDS):
 # they change, so that a new flow setting does not rebuild every view.
 $(VIEWS_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/config.mk
 	@mkdir -p $(@D)/logs $(@D)/checks
-	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) \
-	  $(addprefix print-,PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES) \
-	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $@.tmp
-	test `grep -c '="/' $@.tmp` -eq 7
-	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+	$(call orfs_exports,$@,PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES)
 
 # Ports, cell counts and outline that the checks compare with
 $(VIEWS_REFERENCE): $(VIEWS_DB) $(VIEWS_WRITE)

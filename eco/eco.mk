@@ -49,9 +49,10 @@ ECO_SLEW_SDC_shift = constraints/shift.sdc eco/margins.sdc
 ECO_PLATFORM = $(ECO_WORK)/platform.sh
 ECO_SLEW_RUNS = $(foreach corner,$(ECO_SLEW_CORNERS),$(foreach mode,$(ECO_SLEW_MODES),eco-data-slew-$(corner)-$(mode)))
 
-# The platform's Liberty lists, as the flow sees them, with the macros' views at every corner
-$(ECO_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/config.mk
-	$(call orfs_exports,$@,SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
+# The platform's Liberty lists, as the ECO's final steps see them with the SLVT flavour of its
+# threshold swaps, with the macros' views at every corner
+$(ECO_PLATFORM): flow/config.mk flow/synth.mk flow/flow.mk $(FLOW_HOME)/platforms/asap7/config.mk
+	$(call orfs_exports,$@,SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS,ASAP7_USE_VT='$(ECO_VT)')
 
 eco-data-slew: $(ECO_PLATFORM)
 	@$(MAKE) --no-print-directory -k -j3 $(ECO_SLEW_RUNS) && echo "eco slew: PASS at every corner and mode" \

@@ -69,11 +69,12 @@ $(eval $(call flow_hash,route,$(ROUTE_INPUTS),cts))
 $(eval $(call flow_hash,final,$(FINAL_INPUTS),route))
 
 # Write ORFS variables, as the flow sees them, into a shell file of exports; $(1) the file, $(2) the
-# variables. Fail unless each one holds a path, and replace the file only when its content changes, so
-# that a new flow setting does not remake what reads it.
+# variables, $(3) settings of the flow beside the project's, if any. Fail unless each one holds a path,
+# and replace the file only when its content changes, so that a new flow setting does not remake what
+# reads it.
 define orfs_exports
 	@mkdir -p $(dir $(1))
-	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) $(addprefix print-,$(2)) \
+	$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) $(3) $(addprefix print-,$(2)) \
 	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $(1).tmp
 	test `grep -c '="/' $(1).tmp` -eq $(words $(2))
 	if cmp -s $(1).tmp $(1); then rm $(1).tmp; else mv $(1).tmp $(1); fi
@@ -123,7 +124,7 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
 # The margin does not reach the nets that the repair itself makes: the extraction has no parasitics
 # for them, the timer takes wire-load models (EST-0027), and one such net read 131.8 ps routed
-# (runs/signoff-fourth.rst).
+# (runs/signoff-fourth.rst). The ECO's threshold swaps after the route mend such nets.
 REPAIR_SLEW_MARGIN ?= 20
 # Clock nets slower than this at a load get wires of double spacing (none if empty)
 REPAIR_CLOCK_NDR_PS ?=
@@ -146,14 +147,25 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 ECO_VARIANT = eco
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
-ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl constraints/func.sdc eco/margins.sdc
+ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl \
+  constraints/func.sdc eco/margins.sdc eco/slew_swap.tcl
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
   REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
-  REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_route.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
+  REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
+# Threshold swaps on the repaired and routed block, for the data nets that the repair left over
+# the transition limit (eco/slew_swap.tcl): the swaps at the slow corner, then their hold at the
+# fast corner alone. The ECO's final steps take the SLVT flavour's views as well.
+ECO_VT = LVT RVT SLVT
+ECO_SWAP_LIMIT_PS = 125
+ECO_SWAP_TARGET_PS = 122
+ECO_SWAP = $(ECO_STEP) 'eco-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slew_swap.tcl ASAP7_USE_VT="$(ECO_VT)" \
+  SWAP_START=5_4_repair.odb SWAP_START_SDC=5_route.sdc SWAP_OUT=5_route.odb SWAP_LIMIT_PS=$(ECO_SWAP_LIMIT_PS) \
+  SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) SWAP_SDC="$$(REPAIR_SDC)" SWAP_STEP=$$(SWAP_STEP) CORNERS=$$(SWAP_CORNER) \
+  RUN_LOG_NAME_STEM=5_5_slew_swap_$$(SWAP_STEP)' eco-step
 
 $(eval $(call flow_hash,eco,$(ECO_INPUTS),final))
 
@@ -170,7 +182,11 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/final.done
 	for corner in fast slow; do $(ECO_LIST)$$corner || exit 1; done
 	$(ECO_APPLY)
 	grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_repair.log
-	$(ECO_STEP) 'eco-step: ; $$(ORFS) do-finish do-gds' eco-step
+	$(ECO_SWAP) SWAP_STEP=apply SWAP_CORNER=slow
+	grep -q "^swap: done" $(ECO_FLOW_LOGS)/5_5_slew_swap_apply.log
+	$(ECO_SWAP) SWAP_STEP=check SWAP_CORNER=fast
+	grep -q "^swap: hold check PASS" $(ECO_FLOW_LOGS)/5_5_slew_swap_check.log
+	$(ECO_STEP) 'eco-step: ; $$(ORFS) do-finish do-gds ASAP7_USE_VT="$(ECO_VT)"' eco-step
 	touch $@
 
 # Checks run in CI

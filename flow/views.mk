@@ -56,9 +56,11 @@ $(VIEWS_DB) $(VIEWS_GDS):
 
 # Take the platform's file lists from ORFS, as the flow sees them. Replace the file only when
 # they change, so that a new flow setting does not rebuild every view.
-$(VIEWS_PLATFORM): flow/config.mk flow/synth.mk $(FLOW_HOME)/platforms/asap7/config.mk
+# The ECO's threshold swaps bring the SLVT flavour's cells.
+VIEWS_FLOW_SETTINGS_eco = ASAP7_USE_VT='$(ECO_VT)'
+$(VIEWS_PLATFORM): flow/config.mk flow/synth.mk flow/flow.mk $(FLOW_HOME)/platforms/asap7/config.mk
 	@mkdir -p $(@D)/logs $(@D)/checks
-	$(call orfs_exports,$@,PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES)
+	$(call orfs_exports,$@,PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES,$(VIEWS_FLOW_SETTINGS_$(VIEWS_REVISION)))
 
 # Ports, cell counts and outline that the checks compare with
 $(VIEWS_REFERENCE): $(VIEWS_DB) $(VIEWS_WRITE)

@@ -10,8 +10,12 @@
 # swapped.
 #
 # Steps (SWAP_STEP):
-#   apply  at the slow corner: extract, swap in rounds until no data pin is over the target, write
-#          SWAP_OUT and the list of swaps
+#   apply  at the slow corner: extract, swap in rounds until no data pin is over the target, and
+#          write the list of swaps
+#   write  read the routed repair again, make the listed swaps and write SWAP_OUT. The extraction
+#          rewrites the wires of the database that it reads (one net's 76 wire entries became 16),
+#          and the GDS of a database written after it lost 4 short M2 pieces at flop pins, so no
+#          session that extracts writes the database.
 #   check  at the fast corner, alone in its session: extract SWAP_OUT and report hold, the worst
 #          overall and through each swapped cell; it fails on a hold slack under zero
 #
@@ -40,7 +44,7 @@ set limit $::env(SWAP_LIMIT_PS)
 set target $::env(SWAP_TARGET_PS)
 set list_file [file join $::env(RESULTS_DIR) slew_swaps.txt]
 
-# The apply step starts from the routed repair, the check reads what the apply step wrote
+# The apply and write steps start from the routed repair, the check reads what the write step wrote
 load_design [expr {$step eq "check" ? $::env(SWAP_OUT) : $::env(SWAP_START)}] $::env(SWAP_START_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -220,11 +224,35 @@ if {$step eq "apply"} {
   }
   close $out
   puts "swap: [llength $swaps] cells swapped, listed in [file tail $list_file]"
-  write_db [file join $::env(RESULTS_DIR) $::env(SWAP_OUT)]
   if {[llength $after] > 0} {
     puts "swap: [llength $after] data pins stay over $limit ps"
   }
   puts "swap: done"
+} elseif {$step eq "write"} {
+  # The listed swaps on the routed repair as the route left it, with no extraction in the session
+  if {![file readable $list_file]} {
+    fail "no list of swaps $list_file"
+  }
+  set count 0
+  foreach swap [split [string trim [read [open $list_file]]] "\n"] {
+    if {$swap eq ""} {
+      continue
+    }
+    lassign $swap name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      fail "$name is not the $from that the apply step swapped"
+    }
+    set master [$db findMaster $to]
+    if {$master eq "NULL" || [faster_master [$inst getMaster]] ne $master} {
+      fail "$to is not the next faster flavour of $from with the same footprint"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  write_db [file join $::env(RESULTS_DIR) $::env(SWAP_OUT)]
+  puts "swap: $count swaps written to $::env(SWAP_OUT)"
+  puts "swap: written"
 } elseif {$step eq "check"} {
   # The swapped cells' hold, with the fast corner alone loaded
   if {![file readable $list_file]} {

@@ -157,8 +157,8 @@ ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(E
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
   REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
 # Threshold swaps on the repaired and routed block, for the data nets that the repair left over
-# the transition limit (eco/slew_swap.tcl): the swaps at the slow corner, then their hold at the
-# fast corner alone. The ECO's final steps take the SLVT flavour's views as well.
+# the transition limit (eco/slew_swap.tcl): the swaps chosen at the slow corner, made on the routed
+# repair in a session without extraction, then their hold at the fast corner alone. The ECO's final steps take the SLVT flavour's views as well.
 ECO_VT = LVT RVT SLVT
 ECO_SWAP_LIMIT_PS = 125
 ECO_SWAP_TARGET_PS = 122
@@ -184,6 +184,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/final.done
 	grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_repair.log
 	$(ECO_SWAP) SWAP_STEP=apply SWAP_CORNER=slow
 	grep -q "^swap: done" $(ECO_FLOW_LOGS)/5_5_slew_swap_apply.log
+	$(ECO_SWAP) SWAP_STEP=write SWAP_CORNER=slow
+	grep -q "^swap: written" $(ECO_FLOW_LOGS)/5_5_slew_swap_write.log
 	$(ECO_SWAP) SWAP_STEP=check SWAP_CORNER=fast
 	grep -q "^swap: hold check PASS" $(ECO_FLOW_LOGS)/5_5_slew_swap_check.log
 	$(ECO_STEP) 'eco-step: ; $$(ORFS) do-finish do-gds ASAP7_USE_VT="$(ECO_VT)"' eco-step

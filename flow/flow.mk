@@ -151,7 +151,7 @@ ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow
   constraints/func.sdc eco/margins.sdc eco/slew_swap.tcl
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
-  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 --eval
+  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 REPAIR_WIRES=changed --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \

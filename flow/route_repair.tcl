@@ -112,7 +112,18 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/SDFH* */DFF* */ASYNC* */DHL* */DLL* */ICG*}]
 puts "repair: $kept clock nets kept from change, flop and clock gate sizes barred"
-extract_routed repair_start
+
+# Time the start on the listing sessions' extraction of it. An extraction rewrites the wires of
+# the database that it reads: one net's 76 wire entries became 16, with pieces a few nanometres
+# long, and a database written after it failed sign-off's routing and DRC checks by the thousand
+# (runs/eco-swap.rst). The detailed route would see the kept wires so rewritten.
+foreach corner $::env(CORNERS) {
+  set spef [file join $::env(RESULTS_DIR) repair_list_$corner.spef]
+  if {![file readable $spef]} {
+    error "repair: no extraction $spef of the start from the listing session"
+  }
+  read_spef -corner $corner $spef
+}
 
 # Give clock nets whose edge at a load is slower than the given figure a rule of double spacing, so
 # that the detailed route lowers their coupling capacitance. Their cells, places and sinks stay as
@@ -322,17 +333,39 @@ dict for {name unused} $spaced_clock_nets {
 }
 puts "repair: wires of $cleared changed nets cleared, the spaced clock nets among them"
 
-# Clear every other signal wire too when asked. With the other wires in place the detailed router
-# still starts a full pass, and stood at over 700,000 violations and 25 GB a third of the way in.
-if {$::env(REPAIR_WIRES) eq "all"} {
-  foreach net [$block getNets] {
+# Clear every other signal wire too when asked (REPAIR_WIRES=all). Routing the changed nets alone
+# once stood at over 700,000 violations and 25 GB a third of the way into the first pass, when the
+# session still extracted the start itself and so rewrote the wires that it kept; on the listing
+# sessions' extraction the route of the ECO's changed nets stood at 2,732 a third of the way in
+# (runs/eco-swap.rst).
+proc clear_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr cleared
+      incr count
     }
   }
+  return $count
+}
+if {$::env(REPAIR_WIRES) eq "all"} {
+  incr cleared [clear_signal_wires]
   puts "repair: every signal wire cleared, $cleared in all"
+}
+
+# Violations in the detailed router's report, or -1 if it wrote none
+proc route_violations {report} {
+  if {![file readable $report]} {
+    return -1
+  }
+  set count 0
+  foreach line [split [read [open $report]] "\n"] {
+    if {[string match "*violation type:*" $line]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Route the changed nets
@@ -368,9 +401,24 @@ if {[env_var_exists_and_non_empty REPAIR_STEPS]} {
   }
   drt::step_end
 } else {
-  detailed_route {*}$route_args
+  # Route the changed nets. If that stops or leaves a violation, clear every signal wire and route
+  # the whole block, as the full reroute does from the start.
+  file delete -force $::env(REPORTS_DIR)/repair_drc.rpt
+  set stopped [catch {detailed_route {*}$route_args} message]
+  set violations [route_violations $::env(REPORTS_DIR)/repair_drc.rpt]
+  if {$::env(REPAIR_WIRES) ne "all" && ($stopped || $violations != 0)} {
+    puts "repair: the route of the changed nets [expr {$stopped ? "stopped: $message" : "left $violations violations"}]"
+    set full [clear_signal_wires]
+    incr cleared $full
+    puts "repair: every signal wire cleared, $full more, and the block routed again"
+    file delete -force $::env(REPORTS_DIR)/repair_drc.rpt
+    detailed_route {*}$route_args
+  } elseif {$stopped} {
+    error $message
+  }
 }
 puts "repair: detailed route took [expr {[clock seconds] - $route_start}] s"
+puts "repair: [route_violations $::env(REPORTS_DIR)/repair_drc.rpt] violations in the detailed router's report"
 
 # Count the nets whose wires the router changed
 set rerouted 0

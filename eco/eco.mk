@@ -14,7 +14,7 @@ export ECO_HOLD_MAX_PCT = 10
 # Root of the clock tree
 export ECO_CLOCK_PORTS = clk
 
-.PHONY: eco-change-share eco-hold-share eco-frozen-cells eco-checks eco-data-slew
+.PHONY: eco-change-share eco-hold-share eco-frozen-cells eco-checks eco-data-slew eco-rerouted-nets
 
 # Share of instances that the ECO adds or resizes
 eco-change-share:
@@ -33,6 +33,12 @@ eco-frozen-cells:
 	@mkdir -p $(ECO_WORK)
 	BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) \
 	  $(ECO_OPENROAD) -log $(ECO_WORK)/frozen_cells.log scripts/eco_frozen_cells.tcl
+
+# Nets whose routed shapes differ between the base and the ECO, reported without a limit
+eco-rerouted-nets:
+	@mkdir -p $(ECO_WORK)
+	BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) \
+	  $(ECO_OPENROAD) -log $(ECO_WORK)/rerouted_nets.log scripts/eco_rerouted_nets.tcl
 
 # Transition of data nets at each corner in each mode, on sign-off's extraction of the corner. It
 # stands in for sign-off's electrical check, which holds the clock tree's pins to the data nets'
@@ -66,10 +72,10 @@ $(ECO_SLEW_RUNS): eco-data-slew-%: $(ECO_PLATFORM)
 	  LIMIT_PS=$(ECO_SLEW_LIMIT_PS) LABEL='$(subst -, ,$*)' \
 	  $(ECO_OPENROAD) -log $(ECO_WORK)/data_slew_$*.log scripts/eco_data_slew.tcl
 
-# Run all four, and fail after the last one if any failed
+# Run all five, and fail after the last one if any failed
 eco-checks:
 	@failed=""; \
-	for target in eco-change-share eco-hold-share eco-frozen-cells eco-data-slew; do \
+	for target in eco-change-share eco-hold-share eco-frozen-cells eco-rerouted-nets eco-data-slew; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: FAIL,$$failed"; exit 1; fi; \

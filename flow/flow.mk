@@ -145,13 +145,20 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 # Production-stepping ECO: the routed repair with the ECO's margins, on a copy of the base's final
 # database in a variant of its own, then the final step and the GDS there
 ECO_VARIANT = eco
+# Wires that the ECO clears: all of them. With its changed nets routed alone (ECO_WIRES = changed)
+# the route was clean and changed 2,712 nets in all, but one scan-in pin of lane 1 went from +26.1 ps
+# of hold at FF in the start to -0.3 ps: its hold cell's rerouted nets took 8.5 ps off the data, and
+# the clock net rerouted at double spacing put the capture edge 5.2 ps later. The hold listing reads
+# the start, so it cannot see either (runs/eco-swap.rst).
+ECO_WIRES ?= all
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl \
+  scripts/wire_pieces.tcl \
   constraints/func.sdc eco/margins.sdc eco/slew_swap.tcl
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
-  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 REPAIR_WIRES=changed --eval
+  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 REPAIR_WIRES=$(ECO_WIRES) --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \

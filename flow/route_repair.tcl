@@ -69,6 +69,13 @@ proc net_pins {} {
   return $pins
 }
 
+# A wire is kept as its drawn pieces. The count of rerouted nets once compared the wire's length as
+# the Tcl binding gives it, a pointer that differs in every session, and so counted every net
+# (runs/eco-swap.rst).
+proc abort {message} {
+  error "repair: $message"
+}
+source [file join [file dirname [info script]] .. scripts wire_pieces.tcl]
 proc net_wires {} {
   set wires {}
   foreach net [[ord::get_db_block] getNets] {
@@ -76,7 +83,7 @@ proc net_wires {} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    dict set wires [$net getName] [list [$wire getLength] [$wire length] [$wire count]]
+    dict set wires [$net getName] [wire_pieces $wire]
   }
   return $wires
 }

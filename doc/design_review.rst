@@ -10,8 +10,9 @@ made without running anything. Each of their cases was then built as a test
 and run on the RTL. Rows R21 to R24 come from a reading of the routed block
 and its first whole sign-off run, rows R25 to R29 from the plan of the
 production-stepping ECO and its first runs, and rows R30 and R31 from the
-clean build of d4c7b53, its ECO and their sign-off runs, and rows R32 and
-R33 from the ECO of the clean build of c00982c.
+clean build of d4c7b53, its ECO and their sign-off runs, rows R32 and
+R33 from the ECO of the clean build of c00982c, and rows R34 to R36 from
+the threshold swaps and the routes that followed it.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -381,9 +382,47 @@ R33 from the ECO of the clean build of c00982c.
        back to wire-load models for them, so a new BUFx2 drove 7 loads over
        88.8 um and read 131.8 ps at SS once routed.
      - High
-     - Open. Three threshold swaps on the routed ECO, which keep every wire,
-       brought every data pin under 125 ps on a copy (worst 121.9 ps), and
-       are not applied yet. Judging the new nets on global-route parasitics
-       before the detailed route is the fix at the cause; it is not built.
+     - ``eco/slew_swap.tcl`` gives the driver of each data net with a pin
+       over 122 ps on the routed ECO the next faster flavour of the same
+       footprint, which keeps every wire: three swaps on the ECO of
+       2b42624 (``runs/eco-swap.rst``). Judging the new nets on
+       global-route parasitics before the detailed route would be the fix
+       at the cause; it is not built.
      - ECO sign-off, ``electrical`` at SS, and ``make eco-data-slew``
-       (``runs/signoff-fourth.rst``): open.
+       (``runs/signoff-fourth.rst``: open; ``runs/eco-swap.rst``).
+   * - R34
+     - A threshold swap speeds up every path through the swapped cell. At
+       FF the ECO left hold at +0.2 ps with 10 ps of uncertainty, so a swap
+       on a short path could make hold fail where the slew check passes.
+     - Medium
+     - The swaps are chosen at the slow corner; a session with the fast
+       corner alone then reports hold through each swapped cell and fails
+       the ECO stage on any hold slack under zero. Seen failing with 30 ps
+       of hold uncertainty (``runs/check-faults.rst``).
+     - The swap step's hold check and the ECO's sign-off, ``slack`` at FF
+       in both modes (``runs/eco-swap.rst``).
+   * - R35
+     - A swap must leave the routed wires valid. A flavour with other pin
+       shapes would leave wires off their pins, and a session that writes
+       the database after an extraction changes the wires' encoding: the
+       GDS written from such a database lost four short M2 pieces.
+     - High
+     - The step swaps only between masters whose outline and pin shapes
+       are equal, and the session that writes the database extracts
+       nothing.
+     - ECO sign-off, ``lvs`` (``gds/wires``) and ``drc``
+       (``runs/eco-swap.rst``: failed once, then passed).
+   * - R36
+     - The ECO's hold list is read on the start, but the route after the
+       repair moves wires of the base's nets and the clock nets that it
+       spaces. With the changed nets routed alone, a scan-in pin of lane 1
+       went from +26.1 ps of hold at FF to -0.3 ps: its hold cell's
+       rerouted nets took 8.5 ps off the data and the spaced clock net put
+       the capture edge 5.2 ps later.
+     - High
+     - The swap step's hold check with the fast corner alone fails the ECO
+       stage on it, and did (``runs/eco-swap.rst``). The ECO clears every
+       wire again, which left +0.2 ps on the same start. A second hold
+       round on the routed ECO, the fix at the cause, is not built.
+     - The swap step's hold check and the ECO's sign-off, ``slack`` at FF
+       (``runs/eco-swap.rst``, ``runs/signoff-fifth.rst``).

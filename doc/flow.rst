@@ -448,13 +448,50 @@ draws: their cells, places and sinks stay as they are. Nets whose pins
 changed lose their wires, global routing runs incrementally, and the block
 is routed in detail and filled again.
 
-The detailed router does not route such a change alone on this block: with
-ten new buffers it began a full pass and reached 706,185 violations and
-25 GB a third of the way in (``runs/route-repair-second.rst``). The repair
-therefore clears every signal wire and keeps every guide, which makes its
-detailed route a full one, and it serves the production-stepping ECO only
-(``make eco``). The base closes at global route instead.
-``make flow-route-repair-test`` repeats the ten-buffer test.
+The repair times its start on the extraction that the listing sessions
+wrote, and extracts nothing itself before it writes the database. An
+extraction rewrites the wires of the database that it reads: one net's 76
+wire entries became 16, with pieces a few nanometres long
+(``runs/eco-swap.rst``). Until 126ecbb the repair session extracted its
+start, and its detailed route then saw every kept wire so rewritten: with
+ten new buffers it reached 706,185 violations and 25 GB a third of the way
+into its first pass (``runs/route-repair-second.rst``), so the ECO cleared
+every signal wire and routed the whole block again. Since 126ecbb the
+repair can clear and route only the nets whose pins changed
+(``REPAIR_WIRES=changed``; if that route stops or leaves a violation, it
+clears every wire and routes the block again). On the ECO that route was
+clean after seven passes in 38 minutes and moved 2,712 nets, against
+30,552 for the full reroute, but it left one scan-in pin at -0.3 ps of
+hold at FF, which the hold listing on the start had seen at +26.1 ps
+(``runs/eco-swap.rst``). The ECO therefore clears every wire
+(``ECO_WIRES = all``) until a second hold round on the routed block is
+built. The repair counts the nets whose drawn segments and vias differ
+after the route (``scripts/wire_pieces.tcl``). The base closes at global
+route instead. ``make flow-route-repair-test`` repeats the ten-buffer
+test, with every wire cleared.
+
+Threshold swaps after the ECO's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair judges the nets that it makes by wire-load models, since the
+extraction of its start has no parasitics for them, so a few of them come
+out of the detailed route over 125 ps: a new BUFx2 that drove 7 loads over
+88.8 um read 131.8 ps at SS (``runs/signoff-fourth.rst``).
+``eco/slew_swap.tcl`` mends such nets on the routed block without moving a
+cell or a wire. At the slow corner it extracts the block and gives the
+driver of each data net with a pin over 122 ps the next faster threshold
+flavour of the same cell, RVT to LVT or LVT to SLVT, in rounds until none
+is left. The flavours of a cell have the same outline and pin shapes in the
+kit's LEF, which the step compares before each swap; flops, clock gates,
+macros and clock nets' drivers are never swapped. A second session, which
+extracts nothing, makes the listed swaps on the routed repair and writes
+the database, since the extraction rewrites the wires of the database that
+it reads: one net's 76 wire entries became 16, and the GDS of a database
+written after it lost four short M2 pieces at flop pins, which sign-off's
+``lvs`` found (``runs/eco-swap.rst``). A third session, with the fast
+corner alone, reports hold through each swapped cell and fails on any hold
+slack under zero. The ECO's final steps, its views and its slew check read
+the SLVT flavour's views besides LVT and RVT (``ECO_VT``).
 
 ``make flow-margin-timing`` times one stage at one corner with the ECO's
 margins, 10 ps of hold uncertainty and a 125 ps transition limit, and
@@ -491,6 +528,8 @@ once, within 10% of each other in length, with the AXI domain on one chain.
 limits that sign-off does not measure: the share of the base's instances
 added or resized (at most 4%), the hold buffers' share of the cell area
 (under 10%), no flop, macro or clock cell moved and no clock net changed,
+the count of nets rerouted or new (``make eco-rerouted-nets``, reported
+without a limit; it fails on an unreadable database or an unrouted net),
 and ``make eco-data-slew``. That last one stands in for sign-off's
 ``electrical`` on the data nets alone: the SDC can set the 125 ps limit only
 on the whole design, and OpenSTA then holds the clock tree's pins to it as

@@ -19,9 +19,12 @@ first tapeout goes without it.
 
 The ECO revision is a scripted timing ECO on a copy of the base's routed
 database. It adds hold buffers and resizes or buffers cells to meet the
-tighter transition limit, in free sites only, and reroutes the block. Clock
-nets whose edge was over 110 ps get wires at double spacing; the
-clock tree's cells, places and sinks do not change. Its sign-off compares it with
+tighter transition limit, in free sites only, and routes the block
+again. Clock nets whose edge was over 110 ps get wires at double spacing;
+the clock tree's cells, places and sinks do not change. Last, the drivers
+of the few data nets that the reroute leaves over 122 ps at SS get the next
+faster threshold flavour of the same cell, which keeps every wire, so the
+ECO's netlist and GDS hold SLVT cells as well as LVT and RVT ones. Its sign-off compares it with
 the base and fails if the ports, the pins and their order, the outline, the
 logic, the clock tree or the place of any cell of the base differs. A
 floorplan, power plan and pin assignment that you make for one revision
@@ -39,6 +42,7 @@ therefore serve the other unchanged, and so does the abstract.
                           ``constraints/shift.sdc``            ``eco/margins.sdc``
    Hold uncertainty       5 ps                                 10 ps, on ``clk`` and ``axi_clk``
    Transition limit       160 ps                               125 ps
+   Cell flavours          LVT and RVT                          LVT, RVT and SLVT
    Hand-off views         ``build/views/base/``                ``build/views/eco/``
    =====================  ===================================  ===================================
 
@@ -51,7 +55,8 @@ databases.
 The GDS, the netlists, the parasitics and the timing models differ between
 the revisions, because the added and resized cells change the delays. Time
 the SoC against the views of the revision that it builds, with that
-revision's margins.
+revision's margins. Flat timing, LVS and the GDS merge of the ECO revision need the
+kit's SLVT cell views besides the LVT and RVT ones.
 
 
 Outline and notch
@@ -367,8 +372,11 @@ Known limitations
   figure that rests on it is an estimate.
 * ASAP7 has one set of extraction rules, so the two SPEF files of a
   revision hold the same parasitics.
-* The ECO revision is not signed off: ten data pins on three nets read up
-  to 131.8 ps at SS, over the production stepping's 125 ps
-  (``signoff/pending``). Its views are written from that database. Its hold
-  slack at FF with 10 ps of uncertainty is +0.2 ps, so a top that times it
-  with more hold pessimism than the block's sign-off will see misses there.
+* The ECO revision's hold slack at FF with 10 ps of uncertainty is +0.2 ps
+  (``runs/signoff-fifth.rst``), so a top that times it with more hold
+  pessimism than the block's sign-off will see misses there. Its worst
+  data pin reads 121.9 ps at SS against the 125 ps limit.
+* The ECO reroutes the whole block: 30,552 of its 56,252 routed signal
+  nets differ from the base's or are new. Its route of the changed nets
+  alone is not used, since it moved hold at FF after the hold listing
+  (``runs/eco-swap.rst``).

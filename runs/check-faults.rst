@@ -131,3 +131,27 @@ a database path that does not exist::
 A pin or port that the timer does not know, or a pin without a
 transition, also stops it with ``FAIL``; that path was read in the script,
 not run.
+
+The ECO's threshold-swap step (``eco/slew_swap.tcl``) has a hold check of
+its own, run with the fast corner alone after the swaps. It was first run
+by mistake on the routed repair before the swaps, since the step read its
+start database in place of its output. It stopped on the first listed cell
+with exit code 1::
+
+   swap: worst hold slack 0.2 ps at fast
+   swap: FAIL, place16776 is not the BUFx2_ASAP7_75t_L that the apply step made
+
+The step reads its own output since. With an extra SDC that sets 30 ps of
+hold uncertainty on both clocks, read after the ECO's margins, it failed
+on the swapped routed ECO of 2b42624 with exit code 1 (ORFS ``run`` step,
+log ``swap_bad_hold.log``)::
+
+   swap: worst hold slack -19.8 ps at fast
+   swap: place16776 BUFx2_ASAP7_75t_L, worst hold slack through it 82.7 ps at fast
+   swap: load_slew26551 BUFx2_ASAP7_75t_SL, worst hold slack through it 164.2 ps at fast
+   swap: wire26922 BUFx2_ASAP7_75t_L, worst hold slack through it 17.9 ps at fast
+   swap: FAIL, hold under zero at fast: 0 swapped cells, worst -19.8 ps
+
+Its write step refuses a listed cell whose master is not the one that the
+apply step swapped from, and a target that is not the next faster flavour
+of the same footprint; those paths were read in the script, not run.

@@ -155,3 +155,11 @@ log ``swap_bad_hold.log``)::
 Its write step refuses a listed cell whose master is not the one that the
 apply step swapped from, and a target that is not the next faster flavour
 of the same footprint; those paths were read in the script, not run.
+
+After 168164f the four database checks of the ECO (share of instances,
+hold buffers' share, frozen cells, rerouted nets) took their shared
+procedures from ``scripts/eco_common.tcl``. Run again on the databases of
+release 1.0 they gave the same figures as in :doc:`signoff-fifth` (1,343
+of 52,116, 2.58%; 7.07%; 0 of 6,039 and 0 of 447; 30,552, 54.3%), and
+with ``/nonexistent.odb`` as the ECO's database each stopped with
+``missing file /nonexistent.odb``, ``FAIL`` and a failing make target.

@@ -1,40 +1,20 @@
 # ECO share of added and resized instances
 
-proc abort {message} {
-  puts "eco change: $message"
-  puts "eco change: FAIL"
-  exit 1
-}
-
-proc input {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    abort "$name is not set"
-  }
-  return $::env($name)
-}
+set check "eco change"
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # Give each instance's master by name, physical-only cells aside
 proc masters {path} {
-  if {![file readable $path]} {
-    abort "missing file $path"
-  }
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    abort "can't read $path: $message"
-  }
-  set chip [$db getChip]
-  if {$chip eq "NULL"} {
-    abort "no design in $path"
-  }
+  set block [open_block $path]
   set masters {}
-  foreach inst [[$chip getBlock] getInsts] {
+  foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
       continue
     }
     dict set masters [$inst getName] $master
   }
-  odb::dbDatabase_destroy $db
+  odb::dbDatabase_destroy [$block getDataBase]
   return $masters
 }
 

@@ -1,37 +1,13 @@
 # Frozen flops, macros and clock tree across the ECO
 
+set check "eco frozen"
+source [file join [file dirname [info script]] eco_common.tcl]
+
 set failures 0
 
 proc fail {message} {
   puts "FAIL $message"
   incr ::failures
-}
-
-proc abort {message} {
-  puts "eco frozen: $message"
-  puts "eco frozen: FAIL"
-  exit 1
-}
-
-proc input {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    abort "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc open_block {path} {
-  if {![file readable $path]} {
-    abort "missing file $path"
-  }
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    abort "can't read $path: $message"
-  }
-  if {[$db getChip] eq "NULL"} {
-    abort "no design in $path"
-  }
-  return [[$db getChip] getBlock]
 }
 
 proc has_clock_pin {master} {

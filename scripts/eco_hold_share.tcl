@@ -1,31 +1,7 @@
 # Hold buffers' share of the cell area after the ECO
 
-proc abort {message} {
-  puts "eco hold: $message"
-  puts "eco hold: FAIL"
-  exit 1
-}
-
-proc input {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    abort "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc open_block {path} {
-  if {![file readable $path]} {
-    abort "missing file $path"
-  }
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    abort "can't read $path: $message"
-  }
-  if {[$db getChip] eq "NULL"} {
-    abort "no design in $path"
-  }
-  return [[$db getChip] getBlock]
-}
+set check "eco hold"
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set limit [input ECO_HOLD_MAX_PCT]
 

@@ -2,44 +2,22 @@
 #
 # Each signal net's wire is decoded into the set of its drawn pieces (scripts/wire_pieces.tcl), so
 # that two wires with the same set count as the same route, however the database encodes them. The
-# count takes in the
-# ECO's new nets and the base's nets whose shapes changed, and gives the nets whose pins changed
-# (the ones that the repair had to clear) beside it. It has no limit: the detailed router may move
+# count takes in the ECO's new nets and the base's nets whose shapes changed, and gives the nets
+# whose pins changed (the ones that the repair had to clear) beside it. It has no limit: the detailed router may move
 # a neighbour's wire to clear a violation. It fails when a database can't be read, holds no routed
 # net, or when a wire can't be decoded.
 #
 # Inputs (environment): BASE_DB, ECO_DB.
 
-proc abort {message} {
-  puts "eco reroute: $message"
-  puts "eco reroute: FAIL"
-  exit 1
-}
-
-proc input {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    abort "$name is not set"
-  }
-  return $::env($name)
-}
-
+set check "eco reroute"
+source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] wire_pieces.tcl]
 
 # Each routed signal net's pieces and its pins, by name
 proc routes {path} {
-  if {![file readable $path]} {
-    abort "missing file $path"
-  }
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    abort "can't read $path: $message"
-  }
-  set chip [$db getChip]
-  if {$chip eq "NULL"} {
-    abort "no design in $path"
-  }
+  set block [open_block $path]
   set routes {}
-  foreach net [[$chip getBlock] getNets] {
+  foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
@@ -50,7 +28,7 @@ proc routes {path} {
     }
     dict set routes [$net getName] [list [expr {$wire eq "NULL" ? {} : [wire_pieces $wire]}] [lsort $pins]]
   }
-  odb::dbDatabase_destroy $db
+  odb::dbDatabase_destroy [$block getDataBase]
   return $routes
 }
 

@@ -99,3 +99,7 @@ run, written by ``signoff run signoff/medellin_ge.toml --record``, which
 the ``record`` check holds later runs to within 2%. Its ``medellin_ge``
 rows were written by a run with ``--record`` on the clean build of c00982c
 (``signoff-fourth``), and its ``medellin_ge_eco`` rows by the ECO's sign-off run with ``--record`` in the same record.
+A ``--record`` run on the ECO of release 1.0 (``signoff-fifth``) ended
+``SIGNOFF PASS medellin_ge_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`` and wrote the same rows again: the file
+did not change.

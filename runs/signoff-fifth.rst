@@ -156,6 +156,11 @@ ECO's own sign-off run):
   medellin_ge_eco: 30 passed; not applicable: antenna, rebuilt, levels,
   faults``.
 
+``signoff run signoff/medellin_ge_eco.toml --record`` on the same ECO
+ended ``SIGNOFF PASS medellin_ge_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``; the rows that it wrote into
+``signoff.csv`` are those already there.
+
 A first base ``--release`` run, started during the ECO's detailed route,
 was stopped by hand at its ``bench`` check when the machine had 5 GB
 left; the run above is the second.

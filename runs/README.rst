@@ -51,9 +51,13 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-fourth`_  2026-12-20  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
    `eco-swap`_        2026-12-20  ECO swaps, sign-off      +2.0      0.00      +19.2/+0.2   n/a       30940  n/a
    `eco-swap`_        2026-12-21  ECO swaps, checks only   +2.0      0.00      +19.2/+0.2   n/a       0      n/a
+   `eco-swap`_        2026-12-21  ECO route, stopped       n/a       n/a       n/a          n/a       5456   n/a
    `signoff-fifth`_   2026-12-21  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
    `signoff-fifth`_   2026-12-21  ECO, changed nets, hold  n/a       n/a       -0.3 at FF   0         0      n/a
    `signoff-fifth`_   2026-12-21  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
+   `signoff-fifth`_   2026-12-21  Checks only, stopped     n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-fifth`_   2026-12-21  Checks only              +10.0     0.00      +17.9/+10.5  n/a       0      25,493 (56.3%)
+   `signoff-fifth`_   2026-12-21  Checks only              +2.0      0.00      +19.2/+0.2   n/a       0      25,601 (56.5%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -89,10 +93,14 @@ The rows of ``eco-swap`` are the threshold swaps on the routed ECO of
 2b42624: the first, whose database was written after an extraction,
 failed sign-off's routing, DRC and LVS checks (DRC gives sign-off's count
 of rule markers); the second passed those checks and ``electrical``,
-``slack`` and ``frozen``, run with ``--only``. The rows of
-``signoff-fifth`` are release 1.0: the base from a fresh clone of 126ecbb,
-its ECO that routed the changed nets alone and failed the swap step's hold
-check, and the ECO of f3daca5 on the same base.
+``slack`` and ``frozen``, run with ``--only``. The third is the trial
+route of the changed nets alone, stopped by hand in its second pass (DRC
+gives the router's count there). The rows of ``signoff-fifth`` are
+release 1.0: the base from a fresh clone of 126ecbb, its ECO that routed
+the changed nets alone and failed the swap step's hold check, the ECO of
+f3daca5 on the same base, a base ``--release`` run stopped by hand for
+memory, and the ``--release`` runs of the base and of the ECO (the ECO's
+``--record`` run gave the same figures).
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

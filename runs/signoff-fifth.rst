@@ -189,7 +189,28 @@ Figures
    ===========================================  ===============  ===============
 
 Every figure of the ECO equals that of the ECO of 2b42624 with the swaps
-applied by hand (:doc:`eco-swap`), and its sign-off slacks equal those of
-the ECO of 2b42624 (:doc:`signoff-fourth`), whose worst paths are
-``signoff-fourth-eco-setup.txt`` and ``signoff-fourth-eco-hold.txt``; the
-timing reports of this run were not compared with them path by path.
+applied by hand (:doc:`eco-swap`).
+
+.. table:: The ECO before and after: 2b42624 (:doc:`signoff-fourth`) against release 1.0
+
+   ===========================================  ===================  ===================
+   Figure                                       2b42624              f3daca5
+   ===========================================  ===================  ===================
+   Sign-off verdict                             OPEN (electrical)    PASS, 30 passed
+   Data pins over 125 ps at SS                  10 on three nets     0
+   Worst data pin at SS                         131.8 ps             121.9 ps
+   SLVT cells                                   0                    1
+   Instances added / resized                    1,216 / 126          1,216 / 127
+   Setup at SS, hold at FF                      +2.0 / +0.2 ps       +2.0 / +0.2 ps
+   Nets rerouted, sign-off's count              30,810               30,810
+   Nets rerouted or new, by shapes              30,552               30,552
+   ===========================================  ===================  ===================
+
+The worst paths of this run were found in sign-off's reports
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the base
+and of the ECO) and compared line by line with the excerpts of the fourth
+sign-off: all four are the same, so ``signoff-fourth-setup.txt``,
+``signoff-fourth-hold.txt`` (base, +10.0 and +10.5 ps) and
+``signoff-fourth-eco-setup.txt``, ``signoff-fourth-eco-hold.txt`` (ECO, +2.0
+ps from ``u_sfu.feed_lane[0]`` to ``u_sfu.decoded_c2[4]``, and +0.2 ps into
+``gen_lane[0].u_clip_pack``) stand for this run too.

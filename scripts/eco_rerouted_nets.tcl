@@ -3,9 +3,9 @@
 # Each signal net's wire is decoded into the set of its drawn pieces (scripts/wire_pieces.tcl), so
 # that two wires with the same set count as the same route, however the database encodes them. The
 # count takes in the ECO's new nets and the base's nets whose shapes changed, and gives the nets
-# whose pins changed (the ones that the repair had to clear) beside it. It has no limit: the detailed router may move
-# a neighbour's wire to clear a violation. It fails when a database can't be read, holds no routed
-# net, or when a wire can't be decoded.
+# whose pins changed (the ones that the repair had to clear) beside it. It has no limit: the
+# detailed router may move a neighbour's wire to clear a violation. It fails when a database can't
+# be read, holds no routed net, or when a wire can't be decoded.
 #
 # Inputs (environment): BASE_DB, ECO_DB.
 

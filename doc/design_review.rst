@@ -11,8 +11,9 @@ and run on the RTL. Rows R21 to R24 come from a reading of the routed block
 and its first whole sign-off run, rows R25 to R29 from the plan of the
 production-stepping ECO and its first runs, and rows R30 and R31 from the
 clean build of d4c7b53, its ECO and their sign-off runs, rows R32 and
-R33 from the ECO of the clean build of c00982c, and rows R34 to R36 from
-the threshold swaps and the routes that followed it.
+R33 from the ECO of the clean build of c00982c, rows R34 to R36 from
+the threshold swaps and the routes that followed it, and rows R37 and R38
+from the second hold round with the changed nets routed alone.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -423,6 +424,37 @@ the threshold swaps and the routes that followed it.
      - The swap step's hold check with the fast corner alone fails the ECO
        stage on it, and did (``runs/eco-swap.rst``). The ECO clears every
        wire again, which left +0.2 ps on the same start. A second hold
-       round on the routed ECO, the fix at the cause, is not built.
+       round that lists hold on the routed repair is built as an option
+       (``ECO_HOLD_ROUND = 1``): it mended this pin, but the ECO failed
+       sign-off for R37, so it is off.
      - The swap step's hold check and the ECO's sign-off, ``slack`` at FF
-       (``runs/eco-swap.rst``, ``runs/signoff-fifth.rst``).
+       (``runs/eco-swap.rst``, ``runs/signoff-fifth.rst``,
+       ``runs/eco-hold-round.rst``).
+   * - R37
+     - A clock net that the repair gives double spacing is routed again
+       among the kept wires of its neighbours when only the changed nets
+       are routed. The lane clock net of lane 1 came out 12 um longer with
+       70 more vias and 24 um on M7, read 138.7 ps at a leaf buffer against
+       the 125 ps limit, and delayed lane 1's capture clock enough for a
+       scan-in path to miss hold by 1.2 ps at FF.
+     - High
+     - Open. The ECO clears every wire (``ECO_WIRES = all``), whose route
+       keeps the net within 2 um of its base length and passes. Clearing
+       the wires beside each spaced clock net's old route as well is not
+       built.
+     - The ECO's sign-off, ``electrical`` and ``slack``
+       (``runs/eco-hold-round.rst``: failed).
+   * - R38
+     - The ECO keeps the clock tree's cells, places, pins and nets, but not
+       its wires: the full reroute draws every clock net again, and a
+       route of a few changed nets moved eight nets of the clock trunk.
+       Sign-off's skew figure went from 76.9 ps in the base to 67.5 ps in
+       the ECO, so the ECO's clock arrivals are not the base's.
+     - Medium
+     - None built. Sign-off's ``frozen`` check keeps the clock tree's
+       cells and nets and passed, and every slack is timed on the ECO's
+       own wires. Holding the clock wires would need them made special
+       before the route, which is not built.
+     - The ECO's sign-off, ``frozen`` and ``slack``
+       (``runs/signoff-fifth.rst``, ``runs/signoff-sixth.rst``,
+       ``runs/eco-hold-round.rst``).

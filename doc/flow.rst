@@ -463,12 +463,31 @@ clears every wire and routes the block again). On the ECO that route was
 clean after seven passes in 38 minutes and moved 2,712 nets, against
 30,552 for the full reroute, but it left one scan-in pin at -0.3 ps of
 hold at FF, which the hold listing on the start had seen at +26.1 ps
-(``runs/eco-swap.rst``). The ECO therefore clears every wire
-(``ECO_WIRES = all``) until a second hold round on the routed block is
-built. The repair counts the nets whose drawn segments and vias differ
-after the route (``scripts/wire_pieces.tcl``). The base closes at global
-route instead. ``make flow-route-repair-test`` repeats the ten-buffer
-test, with every wire cleared.
+(``runs/eco-swap.rst``). The repair counts the nets whose drawn segments
+and vias differ after the route (``scripts/wire_pieces.tcl``). The base
+closes at global route instead. ``make flow-route-repair-test`` repeats
+the ten-buffer test, with every wire cleared.
+
+A second hold round on the routed repair is built as an option
+(``ECO_HOLD_ROUND = 1``, off by default). Two listing sessions, one corner
+each, list the hold endpoints under 3 ps on the extraction of the routed
+repair (files with the stem ``hold_round``). If either lists one, a repair
+session without slew repair puts one BUFx2 in front of each listed
+endpoint, repairs setup as the first round does, legalizes the new cells
+alone and routes only the nets whose pins changed (``ECO_HOLD_SETTINGS``);
+the clock nets keep the first round's rule and wires. If neither lists
+one, the routed repair goes on unchanged. With the changed nets routed
+alone in both rounds, the second round found the scan-in pin at -0.3 ps
+and one more at +3.0 ps, added two buffers and rerouted 50 nets, and the
+swap step's check read +6.5 ps of hold at FF. The ECO still failed
+sign-off: the spaced lane clock net, routed again among kept wires, came
+out 12 um longer with 70 more vias and read 138.7 ps at a leaf buffer, it
+delayed lane 1's capture clock so that a scan-in path missed hold by 1.2
+ps at FF, and setup at SS missed by 8.6 ps (``runs/eco-hold-round.rst``).
+The ECO therefore clears every wire (``ECO_WIRES = all``), and the second
+round stays off; with every wire cleared in the first round it has not
+run. Its repair session has both corners loaded, so its setup repair also
+acts on endpoints that only such a session shows failing.
 
 Threshold swaps after the ECO's route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -51,11 +51,11 @@ final: $(FLOW_STAMPS)/final.done
 
 # Write a stage's input hash, and touch it only when the content changes. The hash takes in
 # the previous stage's, once that stage is done, and no path of the checkout.
-# $(1) stage, $(2) input files, $(3) previous stage
+# $(1) stage, $(2) input files, $(3) previous stage, $(4) settings of the stage, if any
 define flow_hash
 $(FLOW_STAMPS)/$(1).hash: FORCE $(if $(3),$(FLOW_STAMPS)/$(3).done)
 	@mkdir -p $$(@D)
-	@{ echo "$(FLOW_SETTINGS)"; $(if $(3),cat $(FLOW_STAMPS)/$(3).hash;) sha256sum $(2); } \
+	@{ echo "$(FLOW_SETTINGS)"; $(if $(4),echo "$(4)";) $(if $(3),cat $(FLOW_STAMPS)/$(3).hash;) sha256sum $(2); } \
 	  | sed 's|$(CURDIR)/||g' | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
@@ -130,11 +130,14 @@ REPAIR_SLEW_MARGIN ?= 20
 REPAIR_CLOCK_NDR_PS ?=
 REPAIR_GUIDES ?= all
 REPAIR_WIRES ?= all
+# Slew and load repair on (1) or off (0), and the stem of the listing sessions' files
+REPAIR_DESIGN ?= 1
+REPAIR_LIST_STEM ?= repair
 REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
-  REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=1 REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
+  REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=$(REPAIR_DESIGN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
-  REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_CLOCK_NDR_PS=$(REPAIR_CLOCK_NDR_PS)
+  REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_CLOCK_NDR_PS=$(REPAIR_CLOCK_NDR_PS) REPAIR_LIST_STEM=$(REPAIR_LIST_STEM)
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
@@ -149,7 +152,9 @@ ECO_VARIANT = eco
 # the route was clean and changed 2,712 nets in all, but one scan-in pin of lane 1 went from +26.1 ps
 # of hold at FF in the start to -0.3 ps: its hold cell's rerouted nets took 8.5 ps off the data, and
 # the clock net rerouted at double spacing put the capture edge 5.2 ps later. The hold listing reads
-# the start, so it cannot see either (runs/eco-swap.rst).
+# the start, so it cannot see either (runs/eco-swap.rst). The second hold round below mended that
+# pin, but the spaced clock net, rerouted among kept wires, came out 12 um longer with 70 more vias
+# and read 138.7 ps at a leaf buffer (runs/eco-hold-round.rst).
 ECO_WIRES ?= all
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
@@ -163,6 +168,22 @@ ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(E
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
   REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
+# Second hold round, on the routed repair: the listing reads the start, so it cannot see what the
+# route does to hold (runs/eco-swap.rst). Each corner's hold endpoints are listed again, alone in a
+# session, on the extraction of the routed repair; if any is listed, each gets one buffer on its
+# pin, with setup repaired as in the first round and no slew repair, and only the nets that changed
+# are routed. The clock nets keep the first round's rule and wires.
+# It is off unless ECO_HOLD_ROUND = 1: with the changed nets routed alone in both rounds it mended
+# hold at the scan-in pin, but the ECO failed sign-off on a spaced clock net's transition, on setup
+# at SS and on hold at FF at a scan input (runs/eco-hold-round.rst), and with every wire cleared in
+# the first round it has not run.
+ECO_HOLD_ROUND ?= 0
+ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 \
+  REPAIR_WIRES=changed REPAIR_CLOCK_NDR_PS=
+ECO_HOLD_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
+  RUN_LOG_NAME_STEM=5_4_hold_list_$$(ECO_CORNER)' eco-step $(ECO_HOLD_SETTINGS) ECO_CORNER=
+ECO_HOLD_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
+  REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_hold.odb RUN_LOG_NAME_STEM=5_4_hold' eco-step $(ECO_HOLD_SETTINGS)
 # Threshold swaps on the repaired and routed block, for the data nets that the repair left over
 # the transition limit (eco/slew_swap.tcl): the swaps chosen at the slow corner, made on the routed
 # repair in a session without extraction, then their hold at the fast corner alone. The ECO's final steps take the SLVT flavour's views as well.
@@ -170,11 +191,11 @@ ECO_VT = LVT RVT SLVT
 ECO_SWAP_LIMIT_PS = 125
 ECO_SWAP_TARGET_PS = 122
 ECO_SWAP = $(ECO_STEP) 'eco-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slew_swap.tcl ASAP7_USE_VT="$(ECO_VT)" \
-  SWAP_START=5_4_repair.odb SWAP_START_SDC=5_route.sdc SWAP_OUT=5_route.odb SWAP_LIMIT_PS=$(ECO_SWAP_LIMIT_PS) \
+  SWAP_START=5_4_hold.odb SWAP_START_SDC=5_route.sdc SWAP_OUT=5_route.odb SWAP_LIMIT_PS=$(ECO_SWAP_LIMIT_PS) \
   SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) SWAP_SDC="$$(REPAIR_SDC)" SWAP_STEP=$$(SWAP_STEP) CORNERS=$$(SWAP_CORNER) \
   RUN_LOG_NAME_STEM=5_5_slew_swap_$$(SWAP_STEP)' eco-step
 
-$(eval $(call flow_hash,eco,$(ECO_INPUTS),final))
+$(eval $(call flow_hash,eco,$(ECO_INPUTS),final,ECO_WIRES=$(ECO_WIRES) ECO_HOLD_ROUND=$(ECO_HOLD_ROUND)))
 
 .PHONY: eco
 eco: $(FLOW_STAMPS)/eco.done
@@ -189,6 +210,19 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/final.done
 	for corner in fast slow; do $(ECO_LIST)$$corner || exit 1; done
 	$(ECO_APPLY)
 	grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_repair.log
+ifeq ($(ECO_HOLD_ROUND),1)
+	for corner in fast slow; do $(ECO_HOLD_LIST)$$corner || exit 1; done
+	test -f $(ECO_FLOW_RESULTS)/hold_round_hold_fast.txt && test -f $(ECO_FLOW_RESULTS)/hold_round_hold_slow.txt
+	if cat $(ECO_FLOW_RESULTS)/hold_round_hold_fast.txt $(ECO_FLOW_RESULTS)/hold_round_hold_slow.txt | grep -q .; then \
+	  $(ECO_HOLD_APPLY) && grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_hold.log; \
+	else \
+	  echo "flow: no hold endpoint under $(REPAIR_HOLD_MARGIN_PS) ps on the routed repair, so no second round"; \
+	  cp $(ECO_FLOW_RESULTS)/5_4_repair.odb $(ECO_FLOW_RESULTS)/5_4_hold.odb; \
+	fi
+else
+	@echo "flow: no second hold round (ECO_HOLD_ROUND = $(ECO_HOLD_ROUND))"
+	cp $(ECO_FLOW_RESULTS)/5_4_repair.odb $(ECO_FLOW_RESULTS)/5_4_hold.odb
+endif
 	$(ECO_SWAP) SWAP_STEP=apply SWAP_CORNER=slow
 	grep -q "^swap: done" $(ECO_FLOW_LOGS)/5_5_slew_swap_apply.log
 	$(ECO_SWAP) SWAP_STEP=write SWAP_CORNER=slow

@@ -11,6 +11,9 @@ foreach sdc $::env(REPAIR_SDC) {
 set_propagated_clock [all_clocks]
 set start_time [clock seconds]
 
+# Stem of the listing sessions' files: a second round on the routed repair keeps the first's
+set list_stem [expr {[env_var_exists_and_non_empty REPAIR_LIST_STEM] ? $::env(REPAIR_LIST_STEM) : "repair"}]
+
 # Extract the routed wires for the loaded corners
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -28,9 +31,9 @@ if {$::env(REPAIR_STEP) eq "list"} {
   if {[llength $::env(CORNERS)] != 1} {
     error "repair: list hold endpoints at one corner, not '$::env(CORNERS)'"
   }
-  extract_routed repair_list_$::env(CORNERS)
+  extract_routed ${list_stem}_list_$::env(CORNERS)
   set found 0
-  set out [open [file join $::env(RESULTS_DIR) repair_hold_$::env(CORNERS).txt] w]
+  set out [open [file join $::env(RESULTS_DIR) ${list_stem}_hold_$::env(CORNERS).txt] w]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $::env(REPAIR_HOLD_MARGIN_PS)] {
     puts $out [format "%s %.1f" [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]]
@@ -125,7 +128,7 @@ puts "repair: $kept clock nets kept from change, flop and clock gate sizes barre
 # long, and a database written after it failed sign-off's routing and DRC checks by the thousand
 # (runs/eco-swap.rst). The detailed route would see the kept wires so rewritten.
 foreach corner $::env(CORNERS) {
-  set spef [file join $::env(RESULTS_DIR) repair_list_$corner.spef]
+  set spef [file join $::env(RESULTS_DIR) ${list_stem}_list_$corner.spef]
   if {![file readable $spef]} {
     error "repair: no extraction $spef of the start from the listing session"
   }
@@ -176,11 +179,13 @@ if {$::env(REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 }
 
-# Delay each listed hold endpoint by one buffer on its own pin
+# Delay each listed hold endpoint by one buffer on its own pin. The buffers' names begin with hold,
+# by which the ECO's hold-share check counts them, and carry the listing's stem, so that a second
+# round's names do not meet the first's.
 set hold_buffers 0
 set limit $::env(REPAIR_HOLD_LIMIT)
 foreach corner $::env(REPAIR_LIST_CORNERS) {
-  set file [file join $::env(RESULTS_DIR) repair_hold_$corner.txt]
+  set file [file join $::env(RESULTS_DIR) ${list_stem}_hold_$corner.txt]
   if {![file exists $file]} {
     error "repair: no hold list $file"
   }
@@ -195,8 +200,8 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
     if {[llength $pin] != 1} {
       error "repair: hold endpoint $pin_name not found"
     }
-    insert_buffer -buffer_cell $::env(REPAIR_HOLD_CELL) -load_pins $pin -buffer_name hold_routed_$hold_buffers \
-      -net_name hold_routed_net_$hold_buffers
+    insert_buffer -buffer_cell $::env(REPAIR_HOLD_CELL) -load_pins $pin -buffer_name hold_${list_stem}_$hold_buffers \
+      -net_name hold_${list_stem}_net_$hold_buffers
     incr hold_buffers
   }
 }

@@ -163,3 +163,13 @@ release 1.0 they gave the same figures as in :doc:`signoff-fifth` (1,343
 of 52,116, 2.58%; 7.07%; 0 of 6,039 and 0 of 447; 30,552, 54.3%), and
 with ``/nonexistent.odb`` as the ECO's database each stopped with
 ``missing file /nonexistent.odb``, ``FAIL`` and a failing make target.
+
+The ECO's optional second hold round (``ECO_HOLD_ROUND = 1``,
+:doc:`eco-hold-round`) tests that both listing sessions wrote their hold
+lists before it reads them, since an empty list means no second round. In
+a scratch folder that held only ``hold_round_hold_fast.txt``, the recipe's
+test line, taken from ``make -n eco ECO_HOLD_ROUND=1``, exited with code 1,
+which stops make::
+
+   test -f build/flow/results/asap7/medellin_ge/eco/hold_round_hold_fast.txt && test -f build/flow/results/asap7/medellin_ge/eco/hold_round_hold_slow.txt
+   exit 1

@@ -18,10 +18,14 @@ both corners and cut the transition limit on data nets to 125 ps. That update be
 first tapeout goes without it.
 
 The ECO revision is a scripted timing ECO on a copy of the base's routed
-database. It adds hold buffers and resizes or buffers cells to meet the
-tighter transition limit, in free sites only, and routes the block
-again. Clock nets whose edge was over 110 ps get wires at double spacing;
-the clock tree's cells, places and sinks do not change. Last, the drivers
+database. It resizes or buffers cells to meet the tighter transition
+limit, in free sites only, and would add a hold buffer at each endpoint
+under 3 ps of hold with the new margin (the base had none), and routes
+the block again. Clock nets whose edge was over 110 ps get wires at double
+spacing; the clock tree's cells, places and sinks do not change, but the
+reroute draws every clock net's wires again too, so the clock's arrivals
+are not the base's: sign-off's skew figure is 76.9 ps in the base and 67.5
+ps in the ECO (``runs/signoff-fifth.rst``). Last, the drivers
 of the few data nets that the reroute leaves over 122 ps at SS get the next
 faster threshold flavour of the same cell, which keeps every wire, so the
 ECO's netlist and GDS hold SLVT cells as well as LVT and RVT ones. Its sign-off compares it with
@@ -373,10 +377,13 @@ Known limitations
 * ASAP7 has one set of extraction rules, so the two SPEF files of a
   revision hold the same parasitics.
 * The ECO revision's hold slack at FF with 10 ps of uncertainty is +0.2 ps
-  (``runs/signoff-fifth.rst``), so a top that times it with more hold
-  pessimism than the block's sign-off will see misses there. Its worst
-  data pin reads 121.9 ps at SS against the 125 ps limit.
+  (``runs/signoff-fifth.rst``, ``runs/signoff-sixth.rst``), so a top that
+  times it with more hold pessimism than the block's sign-off will see
+  misses there. Its worst data pin reads 121.9 ps at SS against the 125
+  ps limit.
 * The ECO reroutes the whole block: 30,552 of its 56,252 routed signal
   nets differ from the base's or are new. Its route of the changed nets
   alone is not used, since it moved hold at FF after the hold listing
-  (``runs/eco-swap.rst``).
+  (``runs/eco-swap.rst``), and with a second hold round it still failed
+  sign-off on a spaced clock net's transition and on setup and hold
+  (``runs/eco-hold-round.rst``).

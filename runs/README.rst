@@ -58,6 +58,11 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-fifth`_   2026-12-21  Checks only, stopped     n/a       n/a       n/a          n/a       n/a    n/a
    `signoff-fifth`_   2026-12-21  Checks only              +10.0     0.00      +17.9/+10.5  n/a       0      25,493 (56.3%)
    `signoff-fifth`_   2026-12-21  Checks only              +2.0      0.00      +19.2/+0.2   n/a       0      25,601 (56.5%)
+   `signoff-sixth`_   2026-12-21  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
+   `signoff-sixth`_   2026-12-21  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
+   `signoff-sixth`_   2026-12-21  Checks only              +10.0     0.00      +17.9/+10.5  n/a       0      25,493 (56.3%)
+   `signoff-sixth`_   2026-12-21  Checks only              +2.0      0.00      +19.2/+0.2   n/a       0      25,601 (56.5%)
+   `eco-hold-round`_  2026-12-21  ECO, two rounds, failed  -8.6      -0.01     +23.7/-1.2   0         0      25,601 (56.5%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -82,6 +87,8 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _signoff-fourth: signoff-fourth.rst
 .. _eco-swap: eco-swap.rst
 .. _signoff-fifth: signoff-fifth.rst
+.. _signoff-sixth: signoff-sixth.rst
+.. _eco-hold-round: eco-hold-round.rst
 
 The four rows of ``signoff-fourth`` after the base's are the base's
 ``--record`` and ``--release`` runs on the same databases, and the three ECO
@@ -101,6 +108,12 @@ the changed nets alone and failed the swap step's hold check, the ECO of
 f3daca5 on the same base, a base ``--release`` run stopped by hand for
 memory, and the ``--release`` runs of the base and of the ECO (the ECO's
 ``--record`` run gave the same figures).
+
+The rows of ``signoff-sixth`` are release 1.0 again, from one ``make
+signoff`` at 84843ee in an empty build folder, and the ``--release`` runs
+of the base and of the ECO on its databases. The row of
+``eco-hold-round`` is the ECO with the changed nets routed alone and a
+second hold round, whose sign-off failed ``slack`` and ``electrical``.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

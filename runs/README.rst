@@ -62,6 +62,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-sixth`_   2026-12-21  ECO, GDS and sign-off    +2.0      0.00      +19.2/+0.2   0         0      25,601 (56.5%)
    `signoff-sixth`_   2026-12-21  Checks only              +10.0     0.00      +17.9/+10.5  n/a       0      25,493 (56.3%)
    `signoff-sixth`_   2026-12-21  Checks only              +2.0      0.00      +19.2/+0.2   n/a       0      25,601 (56.5%)
+   `signoff-sixth`_   2026-12-21  ECO at 88899b3, no run   n/a       n/a       n/a          n/a       0      n/a
    `eco-hold-round`_  2026-12-21  ECO, two rounds, failed  -8.6      -0.01     +23.7/-1.2   0         0      25,601 (56.5%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
@@ -110,8 +111,10 @@ memory, and the ``--release`` runs of the base and of the ECO (the ECO's
 ``--record`` run gave the same figures).
 
 The rows of ``signoff-sixth`` are release 1.0 again, from one ``make
-signoff`` at 84843ee in an empty build folder, and the ``--release`` runs
-of the base and of the ECO on its databases. The row of
+signoff`` at 84843ee in an empty build folder, the ``--release`` runs of
+the base and of the ECO on its databases, and ``make eco`` with the
+defaults at 88899b3's ECO inputs, whose database is byte for byte release
+1.0's (no sign-off run was made on it). The row of
 ``eco-hold-round`` is the ECO with the changed nets routed alone and a
 second hold round, whose sign-off failed ``slack`` and ``electrical``.
 

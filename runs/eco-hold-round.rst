@@ -30,7 +30,11 @@ The run
 -------
 
 The trial ran ``make eco ECO_WIRES=changed`` in a scratch checkout with
-this change, on a copy of the base stages of the release 1.0 build
+this change, before the change had its switch: there the second round
+always ran and the ECO's settings were not in its stage's hash. Every
+other input of the ECO stage was byte for byte that of 88899b3, so the
+trial stands for ``make eco ECO_WIRES=changed ECO_HOLD_ROUND=1`` at
+88899b3. It ran on a copy of the base stages of the release 1.0 build
 (:doc:`signoff-fifth`; the base's inputs and stamps equal, so make rebuilt
 only the ECO), on 8 threads, from 07:28 to 09:01 (93 minutes). For most of
 that time the clean ``make signoff`` of :doc:`signoff-sixth` ran its
@@ -85,7 +89,11 @@ Sign-off
 --------
 
 ``make signoff-eco-revision ECO_WIRES=changed`` in the same checkout ran
-the ECO's whole sign-off run, in 29 minutes beside other runs. It failed
+the ECO's whole sign-off run, in 29 minutes beside other runs. The
+failing paths are kept in ``eco-hold-round-setup.txt`` and
+``eco-hold-round-hold.txt``, taken from its ``timing/func/SS/setup.rpt``
+and ``timing/func/FF/hold.rpt``, and the routed picture that the flow's
+final step drew (``final_routing.webp.png``) in ``eco-hold-round.png``. It failed
 two checks, ``electrical`` and ``slack``, on three kinds of item::
 
    FAIL  electrical   7 of 13 items passed, 161 s

@@ -91,10 +91,25 @@ second hold round (ECO_HOLD_ROUND = 0)``. Its ``6_final.odb`` is byte for
 byte this run's, and its ``6_final.gds`` is the same record by record with
 the dates left out. No sign-off run was made on it.
 
+.. table:: Release 1.0, its first sign-off against this run
+
+   ===========================================  ===================  ===================
+   Figure                                       f3daca5, two runs    84843ee, one run
+   ===========================================  ===================  ===================
+   Build folder at the start                    Empty at 126ecbb     Empty
+   ``make signoff`` runs                        2                    1
+   Base: setup SS, hold FF                      +10.0 / +10.5 ps     +10.0 / +10.5 ps
+   ECO: setup SS, hold FF                       +2.0 / +0.2 ps       +2.0 / +0.2 ps
+   ECO: instances added or resized              1,343 (2.58%)        1,343 (2.58%)
+   ECO: hold buffers' share of cell area        7.07%                7.07%
+   ECO: nets rerouted or new                    30,552               30,552
+   Time of the last ``make signoff``            114 min              180 min
+   ===========================================  ===================  ===================
+
 What this run did not do
 ------------------------
 
 It did not record: ``signoff.csv`` is as the ``--record`` runs of
-:doc:`signoff-fourth` wrote it. It drew no layout picture; the committed
-pictures are those of the fourth sign-off, byte for byte equal to the
-pictures of release 1.0's databases (:doc:`signoff-fifth`).
+:doc:`signoff-fourth` wrote it. The routed pictures that the flow's final
+step drew for both revisions (``final_routing.webp.png``) are byte for
+byte the committed ``signoff-fourth.png`` and ``signoff-fourth-eco.png``.

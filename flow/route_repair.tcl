@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set start_time [clock seconds]
 
 # Stem of the listing sessions' files: a second round on the routed repair keeps the first's
-set list_stem [expr {[env_var_exists_and_non_empty REPAIR_LIST_STEM] ? $::env(REPAIR_LIST_STEM) : "repair"}]
+set list_stem $::env(REPAIR_LIST_STEM)
 
 # Extract the routed wires for the loaded corners
 proc extract_routed {name} {

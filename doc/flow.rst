@@ -547,13 +547,25 @@ once, within 10% of each other in length, with the AXI domain on one chain.
 limits that sign-off does not measure: the share of the base's instances
 added or resized (at most 4%), the hold buffers' share of the cell area
 (under 10%), no flop, macro or clock cell moved and no clock net changed,
-the count of nets rerouted or new (``make eco-rerouted-nets``, reported
-without a limit; it fails on an unreadable database or an unrouted net),
-and ``make eco-data-slew``. That last one stands in for sign-off's
-``electrical`` on the data nets alone: the SDC can set the 125 ps limit only
-on the whole design, and OpenSTA then holds the clock tree's pins to it as
-well, even when the limit is given with ``-data_path``. It times the ECO at
-each corner and mode, one session each, on sign-off's extraction, and fails
-on any pin of a net that is not a clock net over 125 ps; clock-tree pins
-over it are listed. Each of the four was seen to fail on a bad input
-(``runs/check-faults.rst``).
+the wires of the nets (``make eco-rerouted-nets``) and the transition of
+data and clock pins (``make eco-data-slew``). The first three and the data
+limit of the slew check were seen to fail on a bad input
+(``runs/check-faults.rst``). The clock nets' wires and the clock pins' limit
+have not yet been checked on the block's ECO.
+
+``make eco-rerouted-nets`` compares the drawn pieces of each net in the base
+and the ECO. It fails if a clock net of the base is missing in the ECO or
+has other pieces or another non-default rule, and lists the first ten with
+their piece counts before and after. Data nets are counted without a limit,
+as the nets changed by the ECO (new, or with other pins) and the neighbours
+rerouted by the detailed router (the same pins and another wire), and the
+check fails on an unreadable database or an unrouted net.
+
+``make eco-data-slew`` stands in for sign-off's ``electrical``. The SDC can
+set the 125 ps limit only on the whole design, and OpenSTA then holds the
+clock tree's pins to it as well, even when the limit is given with
+``-data_path``. The check times the ECO at each corner and mode, one session
+each, on sign-off's extraction. It fails on any data pin over 125 ps and on
+any clock-net pin over the base's 160 ps (``ECO_CLOCK_SLEW_LIMIT_PS``), and
+reports the worst pin of each kind. Clock pins between the two limits are
+listed without failing it.

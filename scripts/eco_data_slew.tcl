@@ -1,15 +1,13 @@
-# Transition on data nets against the production stepping's limit, at one corner in one mode
+# Transition of data and clock pins after the ECO, at one corner in one mode
 #
-# The production stepping limits the transition of data nets to 125 ps. The SDC can set that limit
-# only on the whole design, and OpenSTA holds the clock tree's pins to it too, also when it is
-# given with -data_path on the clocks or on the design. Sign-off's electrical check therefore
-# fails on pins of the frozen clock tree. This check stands in for the data nets alone: it times
-# the ECO's database with sign-off's extraction of the corner, and fails on any pin of a net that
-# is not a clock net (odb signal type CLOCK) whose transition is over the limit. Clock-tree pins
-# over the limit are listed, and do not fail it.
+# The SDC can hold the data nets to the production stepping's limit only by holding the frozen
+# clock tree to it too, so this check stands in for sign-off's electrical check. It fails on any
+# data pin over LIMIT_PS and on any pin of a clock net (odb signal type CLOCK) over CLOCK_LIMIT_PS,
+# the base's limit, and reports the worst pin of each kind. Clock pins over LIMIT_PS but within
+# CLOCK_LIMIT_PS are listed, and do not fail it.
 #
 # Inputs (environment): DB, SPEF, LIBS (Liberty of the corner), SDC (the mode's constraints, in
-# order), LIMIT_PS, LABEL (corner and mode, for the report).
+# order), LIMIT_PS, CLOCK_LIMIT_PS, LABEL (corner and mode, for the report).
 
 proc input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,6 +19,7 @@ proc input {name} {
 
 set label [input LABEL]
 set limit [input LIMIT_PS]
+set clock_limit [input CLOCK_LIMIT_PS]
 foreach file [list [input DB] [input SPEF] {*}[input LIBS] {*}[input SDC]] {
   if {![file readable $file]} {
     puts "eco slew: $label: FAIL, cannot read $file"
@@ -62,6 +61,10 @@ set worst_data 0.0
 set worst_data_pin ""
 set data_over {}
 set clock_over {}
+set clock_examined 0
+set worst_clock 0.0
+set worst_clock_pin ""
+set clock_failed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -95,15 +98,24 @@ foreach net [$block getNets] {
       exit 1
     }
     incr examined
-    if {!$is_clock && $slew > $worst_data} {
-      set worst_data $slew
-      set worst_data_pin [get_full_name $object]
-    }
-    if {$slew > $limit} {
-      set entry [format "%s %.1f ps on %s" [get_full_name $object] $slew [$net getName]]
-      if {$is_clock} {
+    set entry [format "%s %.1f ps on %s" [get_full_name $object] $slew [$net getName]]
+    if {$is_clock} {
+      incr clock_examined
+      if {$slew > $worst_clock} {
+        set worst_clock $slew
+        set worst_clock_pin [get_full_name $object]
+      }
+      if {$slew > $clock_limit} {
+        lappend clock_failed $entry
+      } elseif {$slew > $limit} {
         lappend clock_over $entry
-      } else {
+      }
+    } else {
+      if {$slew > $worst_data} {
+        set worst_data $slew
+        set worst_data_pin [get_full_name $object]
+      }
+      if {$slew > $limit} {
         lappend data_over $entry
       }
     }
@@ -114,16 +126,34 @@ if {$examined == 0} {
   puts "eco slew: $label: FAIL, no pin examined"
   exit 1
 }
+if {$clock_examined == 0} {
+  puts "eco slew: $label: FAIL, no pin of a clock net examined"
+  exit 1
+}
+
+# Report the worst pins and the misses
 puts [format "eco slew: %s: %d pins examined, worst data pin %s at %.1f ps, limit %s ps" \
   $label $examined $worst_data_pin $worst_data $limit]
+puts [format "eco slew: %s: %d clock-network pins, worst clock pin %s at %.1f ps, clock limit %s ps" \
+  $label $clock_examined $worst_clock_pin $worst_clock $clock_limit]
 foreach entry $clock_over {
   puts "eco slew: $label: clock-network pin over the limit (not a data net): $entry"
+}
+foreach entry $clock_failed {
+  puts "eco slew: $label: clock-network pin over the clock limit: $entry"
 }
 foreach entry $data_over {
   puts "eco slew: $label: data pin over the limit: $entry"
 }
+set failures {}
 if {[llength $data_over] > 0} {
-  puts "eco slew: $label: FAIL, [llength $data_over] data pins over $limit ps"
+  lappend failures "[llength $data_over] data pins over $limit ps"
+}
+if {[llength $clock_failed] > 0} {
+  lappend failures "[llength $clock_failed] clock-network pins over $clock_limit ps"
+}
+if {[llength $failures] > 0} {
+  puts "eco slew: $label: FAIL, [join $failures {, }]"
   exit 1
 }
-puts "eco slew: $label: PASS, no data pin over $limit ps ([llength $clock_over] clock-network pins over it)"
+puts "eco slew: $label: PASS, no data pin over $limit ps ([llength $clock_over] clock-network pins over it), no clock-network pin over $clock_limit ps"

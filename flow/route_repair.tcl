@@ -618,6 +618,27 @@ if {[dict size $changed_nets] == 0 && $::env(REPAIR_WIRES) ne "data"} {
 } else {
   set_thread_count $::env(NUM_CORES)
   pin_access
+
+  # Clear the data nets of cell pins left without an access point too, since the router stops on
+  # such a pin when it rips up its net (DRT-1231)
+  set blind 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock] && [llength [$iterm getPrefAccessPoints]] == 0} {
+        incr blind
+        dict set changed_nets [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+        break
+      }
+    }
+  }
+  puts "repair: $blind data nets with a cell pin that has no access point, their wires cleared"
   set held [hold_clock_wires]
   set route_start [clock seconds]
   set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -verbose 1 -no_pin_access]
@@ -627,8 +648,35 @@ if {[dict size $changed_nets] == 0 && $::env(REPAIR_WIRES) ne "data"} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  file delete -force $::env(REPORTS_DIR)/repair_drc.rpt
-  set stopped [catch {detailed_route {*}$route_args} message]
+  # Clear the nets of pins that the router finds without an access point, and route again. A route
+  # of the changed nets stopped so with DRT-1231 in its third pass, 40 minutes in, on a flop's scan
+  # enable pin whose net the repair had not changed (runs/eco-held-clocks.rst).
+  set route_log [file join $::env(LOG_DIR) ${list_stem}_route_attempt.log]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $::env(REPORTS_DIR)/repair_drc.rpt
+    set stopped [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+    set log [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {!$stopped || ![string match "*DRT-1231*" $message] || $attempt > $::env(REPAIR_ROUTE_RETRIES)} {
+      break
+    }
+    foreach {line pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"} {
+        error "repair: pin $pin_name of DRT-1231 not found"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed_nets [$net getName] 1
+        incr cleared
+      }
+      puts "repair: pin $pin_name has no access point, the wire of [$net getName] cleared"
+    }
+    puts "repair: route attempt $attempt stopped on DRT-1231, routing again"
+  }
   set violations [route_violations $::env(REPORTS_DIR)/repair_drc.rpt]
   if {$::env(REPAIR_WIRES) ne "data" && ($stopped || $violations != 0)} {
     puts "repair: the route of the changed nets [expr {$stopped ? "stopped: $message" : "left $violations violations"}]"

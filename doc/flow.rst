@@ -463,9 +463,15 @@ vias and patches copied as special wires, which the router keeps as they
 are, and its own wire and guides are put back afterwards. The router
 crashes when it writes access points for the pins of special nets, so
 every cell's pin access is found before the nets are held and the route
-runs with ``-no_pin_access``. If the route of the changed nets stops or
-leaves a violation, every data wire is cleared and the data nets are
-routed again, still around the held clock wires. The repair counts the
+runs with ``-no_pin_access``. The router stops with DRT-1231 when it rips
+up a net at a pin that has no access point: the ECO's route of its
+changed nets did so in its third pass on an unchanged flop's scan enable
+pin (``runs/eco-held-clocks.rst``). The repair therefore clears the data
+nets of such pins before the route, and after a DRT-1231 it clears the
+nets of the pins named and routes again, up to ``REPAIR_ROUTE_RETRIES``
+times. If the route of the changed nets stops otherwise or leaves a
+violation, every data wire is cleared and the data nets are routed again,
+still around the held clock wires. The repair counts the
 nets whose drawn segments and vias differ after the route
 (``scripts/wire_pieces.tcl``), as changed nets, unchanged data nets
 rerouted beside them and clock nets, and stops if any clock net differs.

@@ -438,15 +438,15 @@ from the second hold round with the changed nets routed alone.
        the 125 ps limit, and delayed lane 1's capture clock enough for a
        scan-in path to miss hold by 1.2 ps at FF.
      - High
-     - Fix built at 29e073b: the ECO gives no clock net a rule of
-       its own any more, and every clock net keeps the base's wires, held
-       through the detailed route. Release 1.0's ECO (84843ee) still
-       clears every wire and spaces the two nets, and passes.
+     - Open. A repair without the spacing, with every clock net's wires
+       held through the route, was tried at 29e073b and did not converge
+       (``runs/eco-held-wires.rst``). The flow's ECO is release 1.0's,
+       which clears every wire, keeps the net within 2 um of its base
+       length and passes.
      - ``make eco-rerouted-nets``, which fails on any clock net whose wire
        or rule differs from the base's, and the ECO's sign-off,
        ``electrical`` and ``slack`` (``runs/eco-hold-round.rst``: failed;
-       ``runs/eco-held-clocks.rst``: the first ECO with held clock wires,
-       not yet signed off).
+       ``runs/eco-held-wires.rst``: stopped, not converging).
    * - R38
      - The ECO keeps the clock tree's cells, places, pins and nets, but not
        its wires: the full reroute draws every clock net again, and a
@@ -454,12 +454,13 @@ from the second hold round with the changed nets routed alone.
        Sign-off's skew figure went from 76.9 ps in the base to 67.5 ps in
        the ECO, so the ECO's clock arrivals are not the base's.
      - Medium
-     - Built at 29e073b: the repair makes each clock net special for the
-       detailed route, with its drawn shapes as special wires, and puts
-       its own wire and guides back after it, so the router cannot move
-       it. Release 1.0's ECO (84843ee) still redraws the clock wires.
+     - Open. Holding the clock wires as special nets through the route
+       was built at 29e073b, but the held wires alone left 80 spacing
+       violations on M1 and M2 that the router could not clear, and the
+       ECO's route did not converge (``runs/eco-held-wires.rst``). The
+       flow's ECO still redraws them.
      - ``make eco-rerouted-nets`` (clock nets' wires against the base's)
        and the ECO's sign-off, ``frozen``, ``clocks`` and ``slack``
        (``runs/signoff-fifth.rst``, ``runs/signoff-sixth.rst``,
-       ``runs/eco-hold-round.rst``; ``runs/eco-held-clocks.rst`` for the
-       held wires, whose ECO is not yet signed off).
+       ``runs/eco-hold-round.rst``, ``runs/eco-held-wires.rst``). The
+       check is expected to fail on the flow's ECO.

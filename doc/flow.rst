@@ -431,84 +431,79 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 ``flow/route_repair.tcl`` repairs a routed database. A listing session for
-each corner writes the hold endpoints under 3 ps and the setup endpoints
-under ``REPAIR_SETUP_LIST_PS`` on the flow's own extraction. The repair
-session then takes out the fill and decap cells, repairs transitions, puts
-one BUFx2 in front of each listed hold endpoint and repairs setup.
-Transitions are repaired to 80% of the limit (``REPAIR_SLEW_MARGIN = 20``),
-since the first ECO's reroute added up to 13.6% to pins that had met 90%
-(``runs/eco-first.rst``). Flop and clock gate sizes are barred, and clock
-cells and clock nets are left alone. Every cell of the start holds its
-footprint, a resized one its footprint before the resize; a resize is kept
-only if its larger footprint lies inside a row and meets no other
-footprint, and is undone otherwise. Only the new cells are legalized, with
-every cell of the start locked, so that none moves. Nets whose pins
-changed lose their wires, and global routing runs incrementally.
-
-The first pass judges the nets that it makes by wire-load models, since
-the extraction of the start has no parasitics for them. A second pass
-(``REPAIR_GRT_PASS = 1``) therefore takes global-route parasitics for the
-changed nets and the start's extraction for the rest (a copy of the
-listing's SPEF without the changed nets), reports the worst transition on
-the changed nets, repairs transitions and setup again, legalizes and
-routes the new changes globally.
-
-The detailed route then routes only the changed nets
-(``REPAIR_WIRES = changed``), or every data net (``data``). The router moves
-the wires of neighbours to clear a violation, clock trunks among them,
-whatever their wire type or ``dont_touch`` (``runs/eco-hold-round.rst``).
-The repair therefore holds every clock net's wire through the route: each
-clock net becomes a special net for the route, with its drawn segments,
-vias and patches copied as special wires, which the router keeps as they
-are, and its own wire and guides are put back afterwards. The router
-crashes when it writes access points for the pins of special nets, so
-every cell's pin access is found before the nets are held and the route
-runs with ``-no_pin_access``. The router stops with DRT-1231 when it rips
-up a net at a pin that has no access point: the ECO's route of its
-changed nets did so in its third pass on an unchanged flop's scan enable
-pin (``runs/eco-held-clocks.rst``). The repair therefore clears the data
-nets of such pins before the route, and after a DRT-1231 it clears the
-nets of the pins named and routes again, up to ``REPAIR_ROUTE_RETRIES``
-times. If the route of the changed nets stops otherwise or leaves a
-violation, every data wire is cleared and the data nets are routed again,
-still around the held clock wires. The repair counts the
-nets whose drawn segments and vias differ after the route
-(``scripts/wire_pieces.tcl``), as changed nets, unchanged data nets
-rerouted beside them and clock nets, and stops if any clock net differs.
-It then fills the block again.
+each corner writes the hold endpoints under 3 ps on the flow's own
+extraction. The repair session then takes out the fill and decap cells,
+repairs transitions, puts one BUFx2 in front of each listed endpoint and
+repairs setup. Transitions are repaired to 80% of the limit
+(``REPAIR_SLEW_MARGIN = 20``), since the first ECO's reroute added up to
+13.6% to pins that had met 90% (``runs/eco-first.rst``). Flop and clock
+gate sizes are barred, and clock cells are left alone. Every cell of the
+start holds its footprint, a resized one its footprint before the resize;
+a resize is kept only if its larger footprint lies inside a row and meets
+no other footprint, and is undone otherwise. Only the new cells are
+legalized, with every cell of the start locked, so that none moves. Clock
+nets whose edge at a load is over ``REPAIR_CLOCK_NDR_PS`` (110 ps in the
+ECO) get a rule of double spacing, which the detailed route
+draws: their cells, places and sinks stay as they are. Nets whose pins
+changed lose their wires, global routing runs incrementally, and the block
+is routed in detail and filled again.
 
 The repair times its start on the extraction that the listing sessions
 wrote, and extracts nothing itself before it writes the database. An
 extraction rewrites the wires of the database that it reads: one net's 76
 wire entries became 16, with pieces a few nanometres long
-(``runs/eco-swap.rst``), and a detailed route that saw every kept wire so
-rewritten reached 706,185 violations and 25 GB a third of the way into its
-first pass with ten new buffers (``runs/route-repair-second.rst``). The
-base closes at global route instead. ``make flow-route-repair-test``
-repeats the ten-buffer test.
+(``runs/eco-swap.rst``). Until 126ecbb the repair session extracted its
+start, and its detailed route then saw every kept wire so rewritten: with
+ten new buffers it reached 706,185 violations and 25 GB a third of the way
+into its first pass (``runs/route-repair-second.rst``), so the ECO cleared
+every signal wire and routed the whole block again. Since 126ecbb the
+repair can clear and route only the nets whose pins changed
+(``REPAIR_WIRES=changed``; if that route stops or leaves a violation, it
+clears every wire and routes the block again). On the ECO that route was
+clean after seven passes in 38 minutes and moved 2,712 nets, against
+30,552 for the full reroute, but it left one scan-in pin at -0.3 ps of
+hold at FF, which the hold listing on the start had seen at +26.1 ps
+(``runs/eco-swap.rst``). The repair counts the nets whose drawn segments
+and vias differ after the route (``scripts/wire_pieces.tcl``). The base
+closes at global route instead. ``make flow-route-repair-test`` repeats
+the ten-buffer test, with every wire cleared.
 
-The ECO runs a second round on the routed repair (``ECO_HOLD_ROUND = 1``).
-Two listing sessions, one corner each, list the hold and setup endpoints
-on the extraction of the routed repair (files with the stem
-``hold_round``). If either lists one, a repair session without slew repair
-puts one BUFx2 in front of each listed hold endpoint, repairs setup as the
-first round does, legalizes the new cells alone and routes only the nets
-whose pins changed, with the clock nets held (``ECO_HOLD_SETTINGS``). If
-neither lists one, the routed repair goes on unchanged. The round has no
-pass on global-route parasitics, since on a small test block the global
-routes that it loaded from the first round's guides missed a pin of a net
-whose pins that round had swapped (RSZ-0074). Its repair session has both
-corners loaded, so its setup repair also acts on endpoints that only such
-a session shows failing.
+A second hold round on the routed repair is built as an option
+(``ECO_HOLD_ROUND = 1``, off by default). Two listing sessions, one corner
+each, list the hold endpoints under 3 ps on the extraction of the routed
+repair (files with the stem ``hold_round``). If either lists one, a repair
+session without slew repair puts one BUFx2 in front of each listed
+endpoint, repairs setup as the first round does, legalizes the new cells
+alone and routes only the nets whose pins changed (``ECO_HOLD_SETTINGS``);
+the clock nets keep the first round's rule and wires. If neither lists
+one, the routed repair goes on unchanged. With the changed nets routed
+alone in both rounds, the second round found the scan-in pin at -0.3 ps
+and one more at +3.0 ps, added two buffers and rerouted 50 nets, and the
+swap step's check read +6.5 ps of hold at FF. The ECO still failed
+sign-off: the spaced lane clock net, routed again among kept wires, came
+out 12 um longer with 70 more vias and read 138.7 ps at a leaf buffer, it
+delayed lane 1's capture clock so that a scan-in path missed hold by 1.2
+ps at FF, and setup at SS missed by 8.6 ps (``runs/eco-hold-round.rst``).
+The ECO therefore clears every wire (``ECO_WIRES = all``), and the second
+round stays off; with every wire cleared in the first round it has not
+run. Its repair session has both corners loaded, so its setup repair also
+acts on endpoints that only such a session shows failing.
+
+A repair that keeps every clock net's wires and routes only the changed
+nets was built at 29e073b and 395244a and is not the default. It made each
+clock net special for the detailed route, with its drawn shapes copied as
+special wires, and put its own wire back afterwards. On the base with
+nothing changed, the held clock wires left 80 spacing violations on M1
+and M2 that the router could not clear, and the ECO's route did not
+converge (``runs/eco-held-wires.rst``).
 
 Threshold swaps after the ECO's route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the second pass on global-route parasitics, the repair judged the
-nets that it makes by wire-load models alone, and a few of them came out
-of the detailed route over 125 ps: a new BUFx2 that drove 7 loads over
-88.8 um read 131.8 ps at SS (``runs/signoff-fourth.rst``). The swaps remain
-for any such net that the global route does not foresee.
+The repair judges the nets that it makes by wire-load models, since the
+extraction of its start has no parasitics for them, so a few of them come
+out of the detailed route over 125 ps: a new BUFx2 that drove 7 loads over
+88.8 um read 131.8 ps at SS (``runs/signoff-fourth.rst``).
 ``eco/slew_swap.tcl`` mends such nets on the routed block without moving a
 cell or a wire. At the slow corner it extracts the block and gives the
 driver of each data net with a pin over 122 ps the next faster threshold
@@ -564,7 +559,9 @@ the wires of the nets (``make eco-rerouted-nets``) and the transition of
 data and clock pins (``make eco-data-slew``). The first three and the data
 limit of the slew check were seen to fail on a bad input
 (``runs/check-faults.rst``). The clock nets' wires and the clock pins' limit
-have not yet been checked on the block's ECO.
+have not yet been checked on the block's ECO. The default ECO still redraws
+every clock wire, as release 1.0's does, so ``make eco-rerouted-nets`` is
+expected to fail on it.
 
 ``make eco-rerouted-nets`` compares the drawn pieces of each net in the base
 and the ECO. It fails if a clock net of the base is missing in the ECO or

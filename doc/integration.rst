@@ -35,13 +35,9 @@ floorplan, power plan and pin assignment that you make for one revision
 therefore serve the other unchanged, and so does the abstract.
 
 The ECO revision for the production stepping is release 1.0's, built at
-84843ee, as described above. The flow after it builds a different ECO,
-which is not signed off yet: it keeps every clock net's wires and every
-unchanged net's route of the base, gives no clock net double spacing, and
-routes only the nets whose pins change (``runs/eco-held-clocks.rst``).
-Its clock arrivals are therefore the base's, where release 1.0's are not.
-Until a release signs it off, take the views and the GDS of the ECO
-revision from a build of 84843ee.
+84843ee, as described above. An ECO that keeps every clock net's wires
+and every unchanged net's route was tried after it and did not converge
+(``runs/eco-held-wires.rst``), so the flow still builds release 1.0's.
 
 .. table:: Revisions
 

@@ -126,24 +126,18 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # for them, the timer takes wire-load models (EST-0027), and one such net read 131.8 ps routed
 # (runs/signoff-fourth.rst). The ECO's threshold swaps after the route mend such nets.
 REPAIR_SLEW_MARGIN ?= 20
+# Clock nets slower than this at a load get wires of double spacing (none if empty)
+REPAIR_CLOCK_NDR_PS ?=
 REPAIR_GUIDES ?= all
-# Wires that the repair clears: those of the changed nets, or of every data net (data). The clock
-# nets keep their wires either way.
-REPAIR_WIRES ?= changed
-# Slew and load repair on (1) or off (0), the second repair pass on global-route parasitics, the
-# listing's setup margin, and the stem of the listing sessions' files
+REPAIR_WIRES ?= all
+# Slew and load repair on (1) or off (0), and the stem of the listing sessions' files
 REPAIR_DESIGN ?= 1
-REPAIR_GRT_PASS ?= 1
-REPAIR_SETUP_LIST_PS ?= 0
-# Routes again after DRT-1231, each with the nets of the named pins cleared
-REPAIR_ROUTE_RETRIES ?= 2
 REPAIR_LIST_STEM ?= repair
 REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
   REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=$(REPAIR_DESIGN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
-  REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_GRT_PASS=$(REPAIR_GRT_PASS) REPAIR_SETUP_LIST_PS=$(REPAIR_SETUP_LIST_PS) REPAIR_ROUTE_RETRIES=$(REPAIR_ROUTE_RETRIES) \
-  REPAIR_LIST_STEM=$(REPAIR_LIST_STEM)
+  REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_CLOCK_NDR_PS=$(REPAIR_CLOCK_NDR_PS) REPAIR_LIST_STEM=$(REPAIR_LIST_STEM)
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
@@ -154,11 +148,14 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 # Production-stepping ECO: the routed repair with the ECO's margins, on a copy of the base's final
 # database in a variant of its own, then the final step and the GDS there
 ECO_VARIANT = eco
-# Wires that the ECO clears: those of the changed nets (changed) or of every data net (data). The
-# clock nets keep the base's wires in both, held through the detailed route. Release 1.0 cleared
-# every wire and gave two clock nets double spacing (runs/signoff-sixth.rst); routed alone among
-# kept wires, a spaced clock net came out 12 um longer with 70 more vias (runs/eco-hold-round.rst).
-ECO_WIRES ?= changed
+# Wires that the ECO clears: all of them. With its changed nets routed alone (ECO_WIRES = changed)
+# the route was clean and changed 2,712 nets in all, but one scan-in pin of lane 1 went from +26.1 ps
+# of hold at FF in the start to -0.3 ps: its hold cell's rerouted nets took 8.5 ps off the data, and
+# the clock net rerouted at double spacing put the capture edge 5.2 ps later. The hold listing reads
+# the start, so it cannot see either (runs/eco-swap.rst). The second hold round below mended that
+# pin, but the spaced clock net, rerouted among kept wires, came out 12 um longer with 70 more vias
+# and read 138.7 ps at a leaf buffer (runs/eco-hold-round.rst).
+ECO_WIRES ?= all
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl \
@@ -166,21 +163,23 @@ ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow
   constraints/func.sdc eco/margins.sdc eco/slew_swap.tcl
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
-  REPAIR_SETUP_MARGIN_PS=5 REPAIR_WIRES=$(ECO_WIRES) --eval
+  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 REPAIR_WIRES=$(ECO_WIRES) --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
   REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
-# Second round, on the routed repair: the first round's listing reads the start, so it cannot see
-# what the route does to hold and setup (runs/eco-swap.rst, runs/eco-hold-round.rst). Each corner's
-# hold and setup endpoints are listed again, alone in a session, on the extraction of the routed
-# repair. If any is listed, each hold endpoint gets one buffer on its pin, setup is repaired as in
-# the first round with no slew repair, and only the nets that changed are routed.
-ECO_HOLD_ROUND ?= 1
-# The round has no pass on global-route parasitics: the global routes that it loads from the first
-# round's guides missed a pin of a net whose pins that round had swapped (RSZ-0074, seen on a small
-# block), which stopped the second pass's repair.
-ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 REPAIR_GRT_PASS=0
+# Second hold round, on the routed repair: the listing reads the start, so it cannot see what the
+# route does to hold (runs/eco-swap.rst). Each corner's hold endpoints are listed again, alone in a
+# session, on the extraction of the routed repair; if any is listed, each gets one buffer on its
+# pin, with setup repaired as in the first round and no slew repair, and only the nets that changed
+# are routed. The clock nets keep the first round's rule and wires.
+# It is off unless ECO_HOLD_ROUND = 1: with the changed nets routed alone in both rounds it mended
+# hold at the scan-in pin, but the ECO failed sign-off on a spaced clock net's transition, on setup
+# at SS and on hold at FF at a scan input (runs/eco-hold-round.rst), and with every wire cleared in
+# the first round it has not run.
+ECO_HOLD_ROUND ?= 0
+ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 \
+  REPAIR_WIRES=changed REPAIR_CLOCK_NDR_PS=
 ECO_HOLD_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_hold_list_$$(ECO_CORNER)' eco-step $(ECO_HOLD_SETTINGS) ECO_CORNER=
 ECO_HOLD_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
@@ -213,12 +212,11 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/final.done
 	grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_repair.log
 ifeq ($(ECO_HOLD_ROUND),1)
 	for corner in fast slow; do $(ECO_HOLD_LIST)$$corner || exit 1; done
-	cat $(foreach kind,hold setup,$(foreach corner,fast slow,$(ECO_FLOW_RESULTS)/hold_round_$(kind)_$(corner).txt)) \
-	  > $(ECO_FLOW_RESULTS)/hold_round_listed.txt
-	if grep -q . $(ECO_FLOW_RESULTS)/hold_round_listed.txt; then \
+	test -f $(ECO_FLOW_RESULTS)/hold_round_hold_fast.txt && test -f $(ECO_FLOW_RESULTS)/hold_round_hold_slow.txt
+	if cat $(ECO_FLOW_RESULTS)/hold_round_hold_fast.txt $(ECO_FLOW_RESULTS)/hold_round_hold_slow.txt | grep -q .; then \
 	  $(ECO_HOLD_APPLY) && grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_hold.log; \
 	else \
-	  echo "flow: no endpoint under the hold or setup listing margin on the routed repair, so no second round"; \
+	  echo "flow: no hold endpoint under $(REPAIR_HOLD_MARGIN_PS) ps on the routed repair, so no second round"; \
 	  cp $(ECO_FLOW_RESULTS)/5_4_repair.odb $(ECO_FLOW_RESULTS)/5_4_hold.odb; \
 	fi
 else

@@ -64,6 +64,9 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-sixth`_   2026-12-21  Checks only              +2.0      0.00      +19.2/+0.2   n/a       0      25,601 (56.5%)
    `signoff-sixth`_   2026-12-21  ECO at 88899b3, no run   n/a       n/a       n/a          n/a       0      n/a
    `eco-hold-round`_  2026-12-21  ECO, two rounds, failed  -8.6      -0.01     +23.7/-1.2   0         0      25,601 (56.5%)
+   `eco-held-wires`_  2026-12-21  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
+   `eco-held-wires`_  2026-12-21  ECO route, stopped       n/a       n/a       n/a          0         1,012  n/a
+   `eco-held-wires`_  2026-12-21  Base route, clocks held  n/a       n/a       n/a          n/a       80     n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -90,6 +93,7 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _signoff-fifth: signoff-fifth.rst
 .. _signoff-sixth: signoff-sixth.rst
 .. _eco-hold-round: eco-hold-round.rst
+.. _eco-held-wires: eco-held-wires.rst
 
 The four rows of ``signoff-fourth`` after the base's are the base's
 ``--record`` and ``--release`` runs on the same databases, and the three ECO
@@ -117,6 +121,10 @@ defaults at 88899b3's ECO inputs, whose database is byte for byte release
 1.0's (no sign-off run was made on it). The row of
 ``eco-hold-round`` is the ECO with the changed nets routed alone and a
 second hold round, whose sign-off failed ``slack`` and ``electrical``.
+The rows of ``eco-held-wires`` are the base rebuilt at 29e073b on an empty
+build folder, with its sign-off, and the first ECO that holds the clock
+nets' wires, whose route did not converge and was stopped, and a route
+of the base with nothing changed and the clock nets held.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

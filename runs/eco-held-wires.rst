@@ -149,12 +149,22 @@ in a script kept outside the repository. Its first pass ended at::
    Viol/Layer          M1     M2
    Metal Spacing       24     56
 
-and its second pass still stood at 80 at 60% of the block. The base
-routed clean with the same wires, so these 80 come from holding the
-clock nets, and the router did not clear them: either the special
-copies of the clock wires are not exactly the drawn wires, or the router
-spaces a special net's shapes by rules that it does not apply to the same
-net's regular wires. On the ECO the new and resized cells add to them.
+and its second pass ended at 80 again. The base routed clean with the
+same wires, so these 80 come from holding the clock nets, and the router
+did not clear them. Its report gives 76 of them between a held clock
+shape and a supply rail, and 4 between a held clock shape and a data
+net, all a few tens of nanometres long, for example::
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:clknet_0_clk
+   	bbox = (80.2620, 161.4690) - (80.2980, 161.4870) on Layer M1
+
+The same wires met the rails in the base's route, which sign-off's DRC
+passed, so either the special copies differ from the drawn wires near
+the rails (a via's enclosure or a segment's end), or the router spaces
+two special nets by rules that it does not apply to a regular wire beside
+a rail. Neither was settled. On the ECO, the new and resized cells add to
+these.
 This was the third attempt at routing only the changed nets, and it
 missed for a new cause.
 
@@ -171,9 +181,8 @@ at 395244a, with the clearing of nets whose pins have no access point and
 the route again after DRT-1231 that followed the first round's stop,
 neither of which has run on the block.
 
-The next step is to read the 80 violations of the held base: which
-shapes meet, and whether the special copies differ from the drawn wires
-or the router spaces special shapes by other rules. Until then the
+The next step is to compare, at a few of the 80 places, the special
+copies with the drawn wires, and the router's rule with the deck's. Until then the
 specification's frozen clock tree with its wires, and routing only the
 changed nets, stay open.
 

@@ -182,7 +182,11 @@ the route again after DRT-1231 that followed the first round's stop,
 neither of which has run on the block.
 
 The next step is to compare, at a few of the 80 places, the special
-copies with the drawn wires, and the router's rule with the deck's. Until then the
+copies with the drawn wires, and the router's rule with the deck's. If
+the copies are exact, the 80 are the base's own geometry, which
+sign-off's DRC passed, and the route could be bounded in passes and
+accepted when every violation left is one of them, with sign-off's DRC
+as the judge. Until then the
 specification's frozen clock tree with its wires, and routing only the
 changed nets, stay open.
 

@@ -159,12 +159,17 @@ net, all a few tens of nanometres long, for example::
    	srcs: net:VSS net:clknet_0_clk
    	bbox = (80.2620, 161.4690) - (80.2980, 161.4870) on Layer M1
 
-The same wires met the rails in the base's route, which sign-off's DRC
-passed, so either the special copies differ from the drawn wires near
-the rails (a via's enclosure or a segment's end), or the router spaces
-two special nets by rules that it does not apply to a regular wire beside
-a rail. Neither was settled. On the ECO, the new and resized cells add to
-these.
+At that place the copy matches the drawn wire. The clock tree's buffer
+``clkbuf_1_1_0_clk`` sits on the VSS rail's row, and its net comes down
+from M3 to the buffer's input through a VIA23, a 23 nm M2 piece and a
+VIA12 at (80.289, 161.505). The M1 marker lies between the rail (top edge
+at y = 161.469) and the buffer's own input pin, inside the cell, and the
+M2 marker between the M2 rail and the short M2 piece, 27 nm above it.
+Both are the base's geometry, which sign-off's DRC passed. Once the net
+is special, the router checks its pins against the rails as it does not
+for a regular net, and it checks each special rectangle alone, where the
+regular wire's M2 piece and via enclosures form one shape. Only this
+place was read; the other 79 were not.
 This was the third attempt at routing only the changed nets, and it
 missed for a new cause.
 
@@ -181,12 +186,10 @@ at 395244a, with the clearing of nets whose pins have no access point and
 the route again after DRT-1231 that followed the first round's stop,
 neither of which has run on the block.
 
-The next step is to compare, at a few of the 80 places, the special
-copies with the drawn wires, and the router's rule with the deck's. If
-the copies are exact, the 80 are the base's own geometry, which
-sign-off's DRC passed, and the route could be bounded in passes and
-accepted when every violation left is one of them, with sign-off's DRC
-as the judge. Until then the
+The next step is to read the other 79 places. If they are of the same
+kind, they are the base's own geometry, and the route could be bounded
+in passes and accepted when every violation left is one that the held
+base shows, with sign-off's DRC as the judge. Until then the
 specification's frozen clock tree with its wires, and routing only the
 changed nets, stay open.
 

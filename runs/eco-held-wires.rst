@@ -169,7 +169,10 @@ Both are the base's geometry, which sign-off's DRC passed. Once the net
 is special, the router checks its pins against the rails as it does not
 for a regular net, and it checks each special rectangle alone, where the
 regular wire's M2 piece and via enclosures form one shape. Only this
-place was read; the other 79 were not.
+place was read shape by shape. A second script placed every marker
+against the cells that have a clock pin: all 80 lie over one, 71 of them
+over the tree's BUFx24 buffers, 4 over scan flops, 3 over clock gates and
+2 over clock inverters.
 This was the third attempt at routing only the changed nets, and it
 missed for a new cause.
 
@@ -186,10 +189,10 @@ at 395244a, with the clearing of nets whose pins have no access point and
 the route again after DRT-1231 that followed the first round's stop,
 neither of which has run on the block.
 
-The next step is to read the other 79 places. If they are of the same
-kind, they are the base's own geometry, and the route could be bounded
-in passes and accepted when every violation left is one that the held
-base shows, with sign-off's DRC as the judge. Until then the
+The next step is to read more of the 80 places shape by shape. If they
+are of the same kind, they are the base's own geometry, and the route
+could be bounded in passes and accepted when every violation left is one
+that the held base shows, with sign-off's DRC as the judge. Until then the
 specification's frozen clock tree with its wires, and routing only the
 changed nets, stay open.
 

@@ -463,4 +463,5 @@ from the second hold round with the changed nets routed alone.
        and the ECO's sign-off, ``frozen``, ``clocks`` and ``slack``
        (``runs/signoff-fifth.rst``, ``runs/signoff-sixth.rst``,
        ``runs/eco-hold-round.rst``, ``runs/eco-held-wires.rst``). The
-       check is expected to fail on the flow's ECO.
+       check fails on the flow's ECO: 318 of 447 clock nets differ
+       (``runs/check-faults.rst``).

@@ -560,8 +560,8 @@ data and clock pins (``make eco-data-slew``). The first three and the data
 limit of the slew check were seen to fail on a bad input
 (``runs/check-faults.rst``). The clock nets' wires and the clock pins' limit
 have not yet been checked on the block's ECO. The default ECO still redraws
-every clock wire, as release 1.0's does, so ``make eco-rerouted-nets`` is
-expected to fail on it.
+every clock wire, as release 1.0's does, and ``make eco-rerouted-nets``
+fails on it: 318 of 447 clock nets differ (``runs/check-faults.rst``).
 
 ``make eco-rerouted-nets`` compares the drawn pieces of each net in the base
 and the ECO. It fails if a clock net of the base is missing in the ECO or

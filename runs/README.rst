@@ -67,6 +67,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `eco-held-wires`_  2026-12-21  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
    `eco-held-wires`_  2026-12-21  ECO route, stopped       n/a       n/a       n/a          0         1,012  n/a
    `eco-held-wires`_  2026-12-21  Base route, clocks held  n/a       n/a       n/a          n/a       80     n/a
+   `check-faults`_    2026-12-21  ECO at c4b938f, GDS      n/a       n/a       n/a          0         0      n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -124,7 +125,10 @@ second hold round, whose sign-off failed ``slack`` and ``electrical``.
 The rows of ``eco-held-wires`` are the base rebuilt at 29e073b on an empty
 build folder, with its sign-off, and the first ECO that holds the clock
 nets' wires, whose route did not converge and was stopped, and a route
-of the base with nothing changed and the clock nets held.
+of the base with nothing changed and the clock nets held. The last
+``check-faults`` row is release 1.0's ECO rebuilt at c4b938f, on which the
+clock-wire check of ``make eco-rerouted-nets`` was seen to fail; it had no
+sign-off run.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

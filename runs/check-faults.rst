@@ -173,3 +173,23 @@ which stops make::
 
    test -f build/flow/results/asap7/medellin_ge/eco/hold_round_hold_fast.txt && test -f build/flow/results/asap7/medellin_ge/eco/hold_round_hold_slow.txt
    exit 1
+
+Since 4be4c73 ``make eco-rerouted-nets`` fails on any clock net whose
+drawn pieces or non-default rule differ from the base's. It was seen to
+fail on release 1.0's ECO, rebuilt with ``make eco`` at c4b938f (release
+1.0's repair; ``6_final.odb`` SHA-256 ``63f982f9...b25ec29b``) on the base
+rebuilt at 29e073b (:doc:`eco-held-wires`), with a failing make target::
+
+   eco reroute: 447 clock nets of the base compared, 318 differ
+   eco reroute: 30552 nets rerouted or new, 54.3% of the ECO's routed signal nets
+   eco reroute: 1979 nets changed by the ECO: 1216 new, 763 with other pins
+   eco reroute: 28256 neighbours rerouted by the detailed router, data nets with the base's pins and another wire
+   eco reroute:   clknet_0_gen_lane\[0\].u_clip_pack.record_clk: 34 pieces before, 30 after, rule CTS_NDR_9 before, CTS_NDR_9 after
+   eco reroute: clock nets changed
+   eco reroute: FAIL
+
+Its count of nets rerouted or new is release 1.0's. Before the block's
+ECO it was seen to pass and fail on small routed databases built for the
+purpose, and its clock-pin limit in ``make eco-data-slew`` (160 ps) was
+seen to fail only there, since no sign-off extraction of the ECO was made
+on this machine.

@@ -558,8 +558,8 @@ added or resized (at most 4%), the hold buffers' share of the cell area
 the wires of the nets (``make eco-rerouted-nets``) and the transition of
 data and clock pins (``make eco-data-slew``). The first three and the data
 limit of the slew check were seen to fail on a bad input
-(``runs/check-faults.rst``). The clock nets' wires and the clock pins' limit
-have not yet been checked on the block's ECO. The default ECO still redraws
+(``runs/check-faults.rst``). The clock pins' limit has not yet been checked
+on the block's ECO. The default ECO still redraws
 every clock wire, as release 1.0's does, and ``make eco-rerouted-nets``
 fails on it: 318 of 447 clock nets differ (``runs/check-faults.rst``).
 

@@ -65,8 +65,9 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-sixth`_   2026-12-21  ECO at 88899b3, no run   n/a       n/a       n/a          n/a       0      n/a
    `eco-hold-round`_  2026-12-21  ECO, two rounds, failed  -8.6      -0.01     +23.7/-1.2   0         0      25,601 (56.5%)
    `eco-held-wires`_  2026-12-21  GDS and sign-off         +10.0     0.00      +17.9/+10.5  0         0      25,493 (56.3%)
-   `eco-held-wires`_  2026-12-21  ECO route, stopped       n/a       n/a       n/a          0         1,012  n/a
+   `eco-held-wires`_  2026-12-21  ECO route, stopped       n/a       n/a       n/a          n/a       1,012  n/a
    `eco-held-wires`_  2026-12-21  Base route, clocks held  n/a       n/a       n/a          n/a       80     n/a
+   `eco-held-wires`_  2026-12-21  Checks only, three SDCs  n/a       n/a       n/a          n/a       n/a    n/a
    `check-faults`_    2026-12-21  ECO at c4b938f, GDS      n/a       n/a       n/a          0         0      n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
@@ -125,7 +126,9 @@ second hold round, whose sign-off failed ``slack`` and ``electrical``.
 The rows of ``eco-held-wires`` are the base rebuilt at 29e073b on an empty
 build folder, with its sign-off, and the first ECO that holds the clock
 nets' wires, whose route did not converge and was stopped, and a route
-of the base with nothing changed and the clock nets held. The last
+of the base with nothing changed and the clock nets held, and the three
+runs of sign-off's ``electrical`` check alone on the base with the ECO's
+transition limit given three ways. The last
 ``check-faults`` row is release 1.0's ECO rebuilt at c4b938f, on which the
 clock-wire check of ``make eco-rerouted-nets`` was seen to fail; it had no
 sign-off run.

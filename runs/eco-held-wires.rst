@@ -65,7 +65,13 @@ The ``record`` check, which holds 16 figures to ``signoff.csv`` within 2%,
 passed. The base's ``6_final.odb`` has the SHA-256 sum
 ``9da8ef2115491bd137791763e9facfc89147d103c2f010696d33ca073594560b``.
 Release 1.0's database is not on this machine, so that sum was not
-compared with it.
+compared with it. The routed picture that the final step drew
+(``final_routing.webp.png``) is byte for byte ``signoff-fourth.png``, and
+sign-off's worst setup path at SS and worst hold path at FF in the
+functional mode equal ``signoff-fourth-setup.txt`` and
+``signoff-fourth-hold.txt`` line for line, so no new picture or path
+excerpt was committed. The ECO rebuilt at c4b938f (``check-faults.rst``)
+drew a picture byte for byte ``signoff-fourth-eco.png``.
 
 The first round
 ---------------

@@ -381,21 +381,35 @@ own domain. Every other flip-flop has a synchronous reset or none. A
 flip-flop behind a closed clock gate sees no edge, so it is not reset.
 Therefore, while the synchronized core reset is asserted, every clock gate of
 a core-domain unit is either open or has no flip-flop with a reset behind it.
-In this design only the SFU's gate has such flip-flops, and the core reset
-holds it open. The AXI domain's flip-flops are reset on ``axi_clk`` edges, so
+In this design only the SFU's gate has such flip-flops. A registered copy of
+the core reset holds it open from the second ``clk`` edge of the reset on, so
+that no reset edge reaches the gate's latch in mid-cycle. The synchronizer
+holds every core reset for at least two ``clk`` edges, so the SFU's valid bits
+clear in every core reset. The AXI domain's flip-flops are reset on ``axi_clk`` edges, so
 ``axi_clk_en`` must keep toggling while ``axi_rst_n`` is low.
 
 The AXI domain sees the core reset through a two-stage synchronizer on
 ``axi_clk``, because the synchronized core reset asserts asynchronously. The
-slave's refusal of core accesses and ``AXI_STATUS.CORE_RESET`` therefore
-begin at the second ``axi_clk`` edge after the core reset asserts, and end at
-the second ``axi_clk`` edge after the core domain leaves reset. A core access
-accepted in the two bus cycles before that is held, since the core's register
-block never acknowledges it while in reset, and then completes with SLVERR
-and changes nothing. An access that the core acknowledged before its reset
-still completes with OKAY. Every flip-flop of the slave sees the same sampled
-value, so an access is either handed to the core or answered by the slave,
-never both.
+slave answers a core access that it takes while this copy reads 1 at once
+with SLVERR and does not hand it over, and ``AXI_STATUS.CORE_RESET`` reads the
+same copy. Both therefore begin at the second ``axi_clk`` edge after the core
+reset asserts, and end at the second ``axi_clk`` edge after the core domain
+leaves reset.
+
+The core domain answers every access that the slave hands over, and decides
+from registered state alone, never from the reset itself. Its registered copy
+of the reset falls on the first ``clk`` edge at which the core reset is
+asserted (edge R) and rises on the first edge after the core domain leaves
+reset. The core acknowledges a register access on the ``clk`` edge after the
+hand-over, a microcode write two edges later on the edge that writes the
+macro, and a microcode read four edges later. An access acknowledged on or
+before edge R is performed and completes with its own response. A register
+write acknowledged on edge R completes with OKAY, and the reset clears the
+register on that same edge. Any other access completes with SLVERR and
+changes nothing. The core answers it on the edge after R, or on the first
+edge after the hand-over if that comes later. A reset of any width therefore
+gives each access one outcome, and an access is either handed to the core or
+answered by the slave, never both.
 
 Every ready
 and valid output is gated by its domain's synchronized reset, so no handshake
@@ -411,8 +425,10 @@ ready output rises, and is then taken normally.
    ``rst_n``       Sequencer stopped, ``CTRL.RUN`` 0, every core register to its reset value, input and output
                    buffers empty (beats and records held are lost), commit and pending swap cleared, bank 0
                    active. Microcode, constant and register file contents are kept. ``vtx_ready`` and ``st_ready``
-                   low, ``out_valid`` low. From the second ``axi_clk`` edge after assertion, AXI accesses to core
-                   registers and the microcode complete with SLVERR and ``AXI_STATUS.CORE_RESET`` reads 1.
+                   low, ``out_valid`` low. AXI accesses to core registers and the microcode complete with
+                   SLVERR and change nothing, except those acknowledged on or before the reset's first
+                   ``clk`` edge. From the second ``axi_clk`` edge after assertion, ``AXI_STATUS.CORE_RESET``
+                   reads 1.
                    ``irq`` is low. The AXI domain is not disturbed.
    ``axi_rst_n``   AXI slave idle, any transfer in progress abandoned with no response, ``irq`` low, every
                    ``s_axi_`` ready output low. A core access already handed to the core domain completes there

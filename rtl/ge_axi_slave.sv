@@ -92,17 +92,18 @@ module ge_axi_slave (
   assign to_core        = address[13] | ((address[12:6] == 7'd0) & (address[5] ^ address[4]));
   assign local_data     = (address[2] == 1'b0) ? IDENTIFIER : {31'd0, core_reset_seen};
 
-  // Hand core accesses over, or answer at once
+  // Hand core accesses over, or answer at once. Once handed over, an access is answered by the core
+  // domain alone, which refuses it itself while in reset.
   assign send_request  = accepted & to_core & ~core_reset_seen;
-  assign core_answer   = request & (acknowledge | core_reset_seen);
+  assign core_answer   = request & acknowledge;
   assign respond       = (accepted & ~send_request) | core_answer;
   assign respond_write = accepted ? accept_write : request_write;
 
   // Pick the response
   always_comb begin
     if (core_answer) begin
-      next_response = acknowledge ? response : RESP_SLVERR;
-      next_data     = acknowledge ? response_data : 32'd0;
+      next_response = response;
+      next_data     = response_data;
     end else if (to_core) begin
       next_response = RESP_SLVERR;
       next_data     = 32'd0;

@@ -46,6 +46,7 @@ module ge_control_registers #(
   logic        select_loop_start;
   logic        select_loop_end;
   logic        select_vertex_count;
+  logic        active;
   logic        start;
   logic        write_access;
   logic        microcode_allowed;
@@ -54,6 +55,7 @@ module ge_control_registers #(
   logic        holding_high_write;
   logic        immediate_answer;
   logic        microcode_answer;
+  logic        reset_answer;
   logic        abandoned;
   logic        refused;
   logic        stride_refused;
@@ -85,8 +87,10 @@ module ge_control_registers #(
   assign select_loop_end     = ~microcode_window & (request_address[5:2] == 4'd10);
   assign select_vertex_count = ~microcode_window & (request_address[5:2] == 4'd11);
 
-  // Start a request once the previous one is finished on both sides
-  assign start        = rst_n & request & ~acknowledge & ~microcode_request;
+  // Start a request once the previous one is finished on both sides. The core reset asserts
+  // asynchronously, so every access decision below uses its registered copy (active) and never the
+  // reset itself, which would reach flip-flops without reset and the microcode write enable.
+  assign start        = active & request & ~acknowledge & ~microcode_request;
   assign write_access = start & request_write;
 
   // Microcode window, open only while the sequencer is stopped
@@ -110,9 +114,10 @@ module ge_control_registers #(
   assign loop_refused   = (select_loop_start | select_loop_end) & running;
   assign refused        = (microcode_window & running) | (request_write & (stride_refused | loop_refused));
 
-  // Answer at once, or when the sequencer is done
+  // Answer at once, when the sequencer is done, or with SLVERR while in reset
   assign immediate_answer = start & ~microcode_start;
-  assign microcode_answer = rst_n & microcode_done & ~abandoned;
+  assign microcode_answer = microcode_done & ~abandoned;
+  assign reset_answer     = request & ~active & ~acknowledge;
 
   // Sticky status bits, where a set wins over a clear
   assign sticky_set   = {draw_done, sfu_overlap, write_conflict};
@@ -133,6 +138,7 @@ module ge_control_registers #(
   // Handshake and registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active            <= 1'b0;
       microcode_request <= 1'b0;
       abandoned         <= 1'b0;
       run               <= 1'b0;
@@ -143,6 +149,7 @@ module ge_control_registers #(
       loop_end          <= 10'd0;
       vertex_count      <= 32'd0;
     end else begin
+      active            <= 1'b1;
       microcode_request <= microcode_start | (microcode_request & ~microcode_done);
       abandoned         <= microcode_request & ~microcode_done & (abandoned | ~request);
       sticky            <= (sticky & ~sticky_clear) | sticky_set;
@@ -170,10 +177,10 @@ module ge_control_registers #(
     end
   end
 
-  // Keep acknowledge through a core reset for as long as the slave holds the request. An access
-  // performed on the edge before the reset then still returns OKAY, and the slave's reset clears it.
+  // Keep acknowledge through a core reset for as long as the slave holds the request, so that an
+  // access performed before the reset still returns its own response
   always_ff @(posedge clk) begin
-    acknowledge <= request & (immediate_answer | microcode_answer | acknowledge);
+    acknowledge <= request & (immediate_answer | microcode_answer | reset_answer | acknowledge);
   end
 
   // Microcode holding register and request contents
@@ -198,6 +205,9 @@ module ge_control_registers #(
     end else if (microcode_answer) begin
       response_data <= request_address[2] ? microcode_read_data[63:32] : microcode_read_data[31:0];
       error         <= 1'b0;
+    end else if (reset_answer) begin
+      response_data <= 32'd0;
+      error         <= 1'b1;
     end
   end
 

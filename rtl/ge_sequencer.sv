@@ -196,9 +196,9 @@ module ge_sequencer
   assign access_load = access_state == ACCESS_IDLE && microcode_request;
   assign access_memory = access_state == ACCESS_MEMORY;
 
-  // Write on the edge that also registers the acknowledge, and never once a core reset has
-  // asserted, so that a write refused by the reset leaves the memory unchanged.
-  assign access_write = access_memory && microcode_write && rst_n;
+  // Write on the edge that also registers the acknowledge. Both follow the registered access state
+  // alone, so a core reset asserting near that edge gives the write and OKAY, or neither.
+  assign access_write = access_memory && microcode_write;
   assign microcode_done = access_write || access_state == ACCESS_DONE;
   assign microcode_read_data = instruction;
 

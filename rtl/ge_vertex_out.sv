@@ -42,6 +42,12 @@ module ge_vertex_out #(
   logic                 read_available;
   logic                 read_blocked;
   logic                 read_issue;
+  logic                 replay_blocked;
+  logic                 replay_issue;
+  logic                 buffer_read;
+  logic                 buffer_read_set;
+  logic [LANE_BITS-1:0] buffer_read_lane;
+  logic [5:0]           buffer_read_place;
 
   logic                 fetch_valid;
   logic                 fetch_set;
@@ -115,18 +121,29 @@ module ge_vertex_out #(
   assign next_place = {1'b0, read_place} + 7'(lane_end);
   assign read_final = next_place == set_count[read_set][next_lane];
 
+  // The output register takes out_ready directly, since a registered ready
+  // alone cannot hold out_data and still send one beat per cycle. A fetched
+  // record that the register cannot take is read again in the same cycle, so
+  // that a record is fetched in every cycle of a stall. Only a record write to
+  // that macro stops the second read, and the read pointer then steps back.
+  assign output_load = out_ready | ~output_valid;
+  assign fetch_lost  = fetch_valid & ~output_load;
+
   // Read the next record once it is written, and give way to a record write
   // on the same macro
   assign read_available = set_reading[read_set] & (written[read_set][read_lane] > {1'b0, read_place});
   assign read_blocked   = record_write[read_lane] & (record_set[read_lane] == read_set);
-  assign read_issue     = read_available & ~read_blocked;
+  assign read_issue     = read_available & ~read_blocked & ~fetch_lost;
 
-  // The output register takes out_ready directly, since a registered ready
-  // alone cannot hold out_data and still send one beat per cycle. A fetched
-  // record that the register cannot take is dropped, and the read pointer
-  // steps back to fetch it again. The read issued in that cycle is discarded.
-  assign output_load = out_ready | ~out_valid;
-  assign fetch_lost  = fetch_valid & ~output_load;
+  // Read the dropped record again
+  assign replay_blocked = record_write[fetch_lane] & (record_set[fetch_lane] == fetch_set);
+  assign replay_issue   = fetch_lost & ~replay_blocked;
+
+  // Buffer read of this cycle
+  assign buffer_read       = read_issue | replay_issue;
+  assign buffer_read_set   = fetch_lost ? fetch_set : read_set;
+  assign buffer_read_lane  = fetch_lost ? fetch_lane : read_lane;
+  assign buffer_read_place = fetch_lost ? fetch_place : read_place;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,8 +152,8 @@ module ge_vertex_out #(
       read_place  <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= read_issue & ~fetch_lost;
-      if (fetch_lost) begin
+      fetch_valid <= buffer_read;
+      if (fetch_lost && replay_blocked) begin
         read_set   <= fetch_set;
         read_lane  <= fetch_lane;
         read_place <= fetch_place;
@@ -168,13 +185,13 @@ module ge_vertex_out #(
       logic read_select;
 
       assign write_select = record_write[l] & (record_set[l] == 1'(s));
-      assign read_select  = read_issue & (read_set == 1'(s)) & (read_lane == LANE_BITS'(l));
+      assign read_select  = buffer_read & (buffer_read_set == 1'(s)) & (buffer_read_lane == LANE_BITS'(l));
 
       ge_sram_64x256 u_output_buffer (
         .clk          (clk),
         .enable       (write_select | read_select),
         .write_enable (write_select),
-        .address      (write_select ? record_address[6*l +: 6] : read_place),
+        .address      (write_select ? record_address[6*l +: 6] : buffer_read_place),
         .write_data   (record_data[256*l +: 256]),
         .read_data    (buffer_data[s][l])
       );

@@ -149,6 +149,7 @@ module medellin_ge #(
   logic [5:0]           sfu_write_destination;
   logic [31:0]          sfu_write_data;
   logic                 sfu_busy;
+  logic                 sfu_reset_hold;
   logic                 sfu_overlap;
 
   // W stage
@@ -445,10 +446,21 @@ module medellin_ge #(
     );
   end
 
-  // Special-function unit behind its own clock gate, held open in reset so that its valid bits clear
+  // Hold the SFU's clock gate open in reset, so that its valid bits clear. The enable takes a
+  // registered copy of the reset, since the reset asserts asynchronously and would reach the gate's
+  // latch in the middle of a cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sfu_reset_hold <= 1'b1;
+    end else begin
+      sfu_reset_hold <= 1'b0;
+    end
+  end
+
+  // Special-function unit behind its own clock gate
   ge_clock_gate u_sfu_clock_gate (
     .clk         (clk),
-    .enable      (sfu_issue || sfu_busy || !core_rst_n),
+    .enable      (sfu_issue || sfu_busy || sfu_reset_hold),
     .test_enable (scan_mode),
     .gated_clk   (sfu_clk)
   );

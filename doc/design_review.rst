@@ -35,7 +35,7 @@ from the second hold round with the changed nets routed alone.
        each lane, against the model. Passes (a3ea1b5).
    * - R2
      - A matrix-only commit left the shadow bank's other rows from two commits
-       earlier, or unknown after reset.
+       earlier, or unknown after power-up.
      - High
      - The interface states that unwritten rows keep their contents from two
        commits earlier, and every commit must write every row that its draws
@@ -181,8 +181,8 @@ from the second hold round with the changed nets routed alone.
        second half of the draw would have read the next draw's constants.
      - High
      - A commit swaps at once only when the port is between draws (its last
-       accepted beat carried ``vtx_last``) and no batch is waiting or in
-       process. A pause inside a draw is not between draws. The RTL already
+       accepted beat carried ``vtx_last``) and the input buffers hold no
+       beat (``STATUS.INPUT_EMPTY`` is 1). A pause inside a draw is not between draws. The RTL already
        worked so, and the specification now says it in words.
      - Bench run ``draw_gaps``: case ``draw_gap`` with the lanes drained
        before the commit, then with gaps, against the model. Passes

@@ -162,8 +162,12 @@ Where requests meet
    AXI access to the microcode while running       SLVERR, nothing changes
    AXI write of CTRL while a draw is in progress   Takes effect at once. Clearing RUN stops at the next iteration boundary
    AXI write of a W1C bit as the bit is set        The bit stays set
-   Core register access during a core reset        SLVERR, nothing changes. The slave sees the reset from the
-                                                   second ``axi_clk`` edge after it asserts
+   Core register access during a core reset        SLVERR, nothing changes. An access that the core
+                                                   acknowledged on or before the reset's first ``clk`` edge
+                                                   completes with its own response (:doc:`specification`,
+                                                   "Clocks, resets and modes")
+   ``STRIDE`` write and a vertex beat              Either SLVERR, with the beat read at the old stride, or
+                                                   OKAY, with the beat read at the new one
    ``st_last`` and a draw's first vertex beat      The commit applies to the draw that this beat starts
    on one edge
    ``st_last`` during a draw                       The commit applies to the next draw that starts. The banks

@@ -211,8 +211,9 @@ lane gated.
 Arithmetic
 ----------
 
-Every value is IEEE binary32. Subnormal inputs are read as zero of the same
-sign everywhere.
+Every value is IEEE binary32. The multiply-add, the SFU and the clip tester
+read subnormal inputs as zero of the same sign. An emit and an index load take
+the element's bits unchanged.
 
 The multiply-add rounds once, to nearest even. Let ``r`` be the exact value of
 ``(+/-)A*B + C``. A nonzero ``r`` is rounded to 24 significant bits with an
@@ -286,8 +287,11 @@ Each lane has two input buffers, and the buffers of both lanes with the same
 index form one batch set. Batches use the sets in turn, starting with set 0
 after reset. The port fills one set while the sequencer reads the other. When
 the set being filled closes and the other set is still in use, ``vtx_ready``
-falls until the sequencer releases it, which happens once the last word of
-that batch's last iteration has read it.
+falls one cycle after the beat that closes the set, and stays low until the
+sequencer releases the other set, which happens once the last word of that
+batch's last iteration has read it. The port can therefore take one more beat,
+which waits in the port register (``STATUS.INPUT_EMPTY`` stays 0) until the
+release and is then stored.
 
 ``vtx_last`` marks the last beat of a draw, and must fall on the last beat of a
 vertex. If it comes earlier, that vertex is processed with the beats received,
@@ -329,8 +333,8 @@ the ``st_last`` beat. When the two beats are accepted on the same edge, the
 commit applies to the draw that this vertex beat starts. The banks swap before
 the first batch of that draw issues. A commit that no draw has claimed yet is
 applied at once instead when the port is between draws (its last accepted beat
-carried ``vtx_last``, or none has come since reset) and no batch is waiting or
-in process. A pause inside a draw is not between draws, even when the lanes
+carried ``vtx_last``, or none has come since reset) and the input buffers hold
+no beat (``STATUS.INPUT_EMPTY`` is 1). A pause inside a draw is not between draws, even when the lanes
 have finished every batch received so far, so a commit offered there waits
 for the next draw. The outcome
 therefore follows the order of transfers at the ports, never the lanes'
@@ -344,7 +348,7 @@ issues, so a source that holds back vertex beats until it can send the next
 state beat will wait forever. The immediate swap does not wait for
 ``CTRL.RUN``. After a swap the
 former active bank is the shadow. Rows that a commit does not write keep their
-contents from two commits earlier, and are unknown after reset, so every
+contents from two commits earlier, and are unknown after power-up, so every
 commit must write every row that its draws read. Bank 0 is active after a
 core reset, and the constant contents survive a core reset.
 
@@ -616,6 +620,7 @@ ECO margins
 The production stepping raises hold uncertainty to 10 ps and cuts the
 transition limit to 125 ps, with the placement and the clock tree frozen.
 So that the ECO stays within its 4% of instances, the base is repaired with
-margin: hold to 5 ps beyond its 5 ps uncertainty at both corners, and
-transitions to 80% of the 160 ps limit (128 ps). Room is left next to
+margin: hold to 22 ps beyond its 5 ps uncertainty at both corners, and
+transitions to 70% of the 160 ps limit (112 ps), as :doc:`flow` derives in
+"Timing repair". Room is left next to
 flip-flops and macro inputs for the ECO's hold buffers.

@@ -318,6 +318,12 @@ Vertex ``v`` of a batch comes from lane ``v mod LANES`` at place
 ``v div LANES``. ``out_last`` is set on the last vertex of a batch whose last beat carried
 ``vtx_last``, also when that beat filled the batch. ``out_data`` and ``out_last`` hold while ``out_valid``
 is high and ``out_ready`` is low.
+A stall of any length costs no cycle. When ``out_ready`` is high again, the
+record in ``out_data`` is taken, and the next one follows in the next cycle if
+it was written to the output buffer before the stall's last cycle. The one
+exception is a record write to the output buffer that holds the next record,
+which takes the buffer's cycle ahead of the read and delays that record by one
+cycle.
 
 
 Constant banks and the state port
@@ -358,7 +364,8 @@ Microcode access
 
 The microcode memory holds 1,024 words in four banks of 256. It is mapped into
 the AXI4-Lite space as two 32-bit halves per word (:doc:`interface`). A write to
-the lower half goes to a 64-bit holding register, and a write to the upper half
+the lower half goes to a 64-bit holding register, which a reset does not
+clear, and a write to the upper half
 also writes the whole holding register into the memory. Byte strobes select the
 bytes of the holding register that change. Reads return the addressed half of
 the memory word. The microcode can be read and written only while
@@ -406,14 +413,17 @@ of the reset falls on the first ``clk`` edge at which the core reset is
 asserted (edge R) and rises on the first edge after the core domain leaves
 reset. The core acknowledges a register access on the ``clk`` edge after the
 hand-over, a microcode write two edges later on the edge that writes the
-macro, and a microcode read four edges later. An access acknowledged on or
-before edge R is performed and completes with its own response. A register
-write acknowledged on edge R completes with OKAY, and the reset clears the
-register on that same edge. Any other access completes with SLVERR and
-changes nothing. The core answers it on the edge after R, or on the first
-edge after the hand-over if that comes later. A reset of any width therefore
-gives each access one outcome, and an access is either handed to the core or
-answered by the slave, never both.
+macro, and a microcode read four edges later. An access handed over before
+edge R is performed and completes with its own response if it is
+acknowledged on or before R. A register write acknowledged on edge R
+completes with OKAY, and the reset clears the register on that same edge.
+Otherwise the access completes with SLVERR on the edge after R and changes
+nothing. An access handed over while the registered copy is low completes
+with SLVERR on the first edge after the hand-over and changes nothing. An
+access handed over once the copy has risen again is served normally, which
+the slave's lagging copy allows after a short reset. A reset of any width
+therefore gives each access one outcome, and an access is either handed to
+the core or answered by the slave, never both.
 
 Every ready
 and valid output is gated by its domain's synchronized reset, so no handshake

@@ -18,8 +18,8 @@ all: ci
 -include flow/views.mk
 -include eco/eco.mk
 
-# Unit benches and the model's self-test
-ci-units: model-test unit-fma unit-sfu
+# Unit benches, the model's self-test and the testbench at LANES 3
+ci-units: model-test unit-fma unit-sfu bench-lanes3
 
 # Function checks of the sign-off command
 ci-signoff:

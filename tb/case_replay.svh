@@ -32,7 +32,7 @@
     int vertex_count;
     int state_count;
     int output_count;
-    base = {"tests/cases/", name};
+    base = {case_folder, name};
     loaded = 1'b0;
 
     // Fill with values that no file entry can hold

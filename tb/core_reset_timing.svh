@@ -22,6 +22,10 @@
   longint reset_seen_from = 0;
   longint reset_seen_until = 0;
 
+  // Expected view of the core reset in the core domain: edge R, and the edge at which its registered copy rises
+  longint core_reset_edge = 0;
+  longint core_copy_rises = 0;
+
   function automatic longint next_bus_edge(input longint after_cycle);
     return ((after_cycle + 1) % 2 == bus_edge_cycle % 2) ? after_cycle + 1 : after_cycle + 2;
   endfunction
@@ -34,11 +38,14 @@
   function automatic void expect_reset_asserted(input longint asserted_cycle);
     reset_seen_from = next_bus_edge(asserted_cycle) + 4;
     reset_seen_until = 64'h7fff_ffff_ffff_ffff;
+    core_reset_edge = asserted_cycle + 1;
+    core_copy_rises = 64'h7fff_ffff_ffff_ffff;
   endfunction
 
   // The core domain leaves reset on the second clk edge after the release, and the slave sees that two bus edges later
   function automatic void expect_reset_released(input longint released_cycle);
     reset_seen_until = next_bus_edge(released_cycle + 2) + 4;
+    core_copy_rises = released_cycle + 3;
   endfunction
 
   function automatic string access_name(input int kind);
@@ -60,10 +67,12 @@
     endcase
   endfunction
 
-  // Expected answer of an access taken at edge taken_cycle, under the reset view above
-  task automatic expect_answer(input int kind, input longint taken_cycle, input longint asserted_cycle,
-                               output int response, output longint answer_cycle);
-    longint acknowledged;
+  // Expected answer of an access taken at edge taken_cycle, under the reset views above
+  // The core decides on its registered copy of the reset, which reads low from edge R + 1 up to the edge at which it rises.
+  // An access handed over on or after that edge therefore meets no reset, and is served in full.
+  task automatic expect_answer(input int kind, input longint taken_cycle, output int response, output longint answer_cycle,
+                               output longint acknowledged);
+    longint refused;
     acknowledged = taken_cycle + acknowledge_edges(kind);
     if (kind == STATUS_READ) begin
       response = OKAY;
@@ -71,15 +80,13 @@
     end else if (reset_seen_at(taken_cycle)) begin
       response = SLVERR;
       answer_cycle = taken_cycle;
-    end else if (asserted_cycle < 0 || asserted_cycle >= acknowledged) begin
+    end else if (acknowledged <= core_reset_edge || taken_cycle >= core_copy_rises) begin
       response = OKAY;
-      answer_cycle = acknowledged + 1;
+      answer_cycle = next_bus_edge(acknowledged);
     end else begin
       response = SLVERR;
-      answer_cycle = taken_cycle + 2;
-      while (!reset_seen_at(answer_cycle) && answer_cycle < taken_cycle + 2 * AXI_WAIT_LIMIT) begin
-        answer_cycle += 2;
-      end
+      refused = taken_cycle + 1 > core_reset_edge + 1 ? taken_cycle + 1 : core_reset_edge + 1;
+      answer_cycle = next_bus_edge(refused);
     end
   endtask
 
@@ -185,6 +192,7 @@
     longint taken_cycle;
     longint answer_cycle;
     longint expected_cycle;
+    longint acknowledged;
     longint asserted_cycle;
     bit irq_raised;
     bit watching;
@@ -280,7 +288,7 @@
     if (taken_cycle != planned_cycle) begin
       fail($sformatf("%s: taken at cycle %0d, planned for %0d", what, taken_cycle, planned_cycle));
     end
-    expect_answer(kind, taken_cycle, release_edge ? -1 : asserted_cycle, expected_response, expected_cycle);
+    expect_answer(kind, taken_cycle, expected_response, expected_cycle, acknowledged);
     if (response != expected_response || answer_cycle != expected_cycle) begin
       fail($sformatf("%s: %s registered %0d cycles after the take, expected %s after %0d", what,
                      response_name(response), answer_cycle - taken_cycle, response_name(expected_response),
@@ -317,8 +325,9 @@
           read_expect(ADDR_LOOP_START, response == OKAY ? value : 32'h0, 32'hffff_ffff, OKAY,
                       {what, ", LOOP_START afterwards"});
         end else begin
+          // A write acknowledged on edge R is answered OKAY, but the reset clears IRQ_ENABLE on that same edge
           read_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hffff_ffff, OKAY, {what, ", IRQ_ENABLE afterwards"});
-          if (irq_raised != (response == OKAY)) begin
+          if (irq_raised != (response == OKAY && acknowledged != core_reset_edge)) begin
             fail($sformatf("%s: %s, but irq %s", what, response_name(response), irq_raised ? "rose" : "never rose"));
           end
         end
@@ -381,5 +390,188 @@
       end
       progress($sformatf("%s against the release: %0d OKAY, %0d SLVERR", access_name(kind), answered_okay,
                          answered_error));
+    end
+  endtask
+
+  // Short rst_n pulses against one write
+  localparam int PULSE_WORD = TIMING_WORD + 18;
+  localparam int PULSE_WIDTH_LIMIT = 3;
+  localparam int PULSE_OFFSET_LIMIT = 14;
+
+  // Outcome counts of the pulse sweep
+  int pulse_okay = 0;
+  int pulse_error = 0;
+  int pulse_inconsistent = 0;
+  int pulse_off_model = 0;
+
+  function automatic string pulse_write_name(input int kind);
+    return kind == REGISTER_WRITE ? "IRQ_ENABLE write" : "upper-half microcode write";
+  endfunction
+
+  function automatic string offer_phase_name(input bit late);
+    return late ? "one cycle after a bus edge" : "just after a bus edge";
+  endfunction
+
+  // Offer a write one clk cycle after a bus edge when late is set, and pulse rst_n low for width cycles from offset cycles on
+  task automatic pulse_against_write(input int kind, input bit late, input int width, input int offset);
+    logic [13:0] address;
+    logic [31:0] value;
+    logic [31:0] lower;
+    logic [31:0] read_data;
+    logic [31:0] irq_enable;
+    logic [63:0] word_before;
+    logic [63:0] word_after;
+    int response;
+    int expected_response;
+    int fraction;
+    longint offered_cycle;
+    longint planned_cycle;
+    longint taken_cycle;
+    longint answer_cycle;
+    longint expected_cycle;
+    longint acknowledged;
+    longint asserted_cycle;
+    longint released_cycle;
+    bit irq_raised;
+    bit watching;
+    bit consistent;
+    string what;
+    string found;
+    what = $sformatf("%s offered %s, rst_n low for %0d cycles from %0d cycles after the offer", pulse_write_name(kind),
+                     offer_phase_name(late), width, offset);
+
+    // Put a known value where the write lands
+    if (kind == REGISTER_WRITE) begin
+      address = ADDR_IRQ_ENABLE;
+      value = STATUS_DRAW_DONE;
+      write_register(ADDR_IRQ_ENABLE, 32'h0);
+      draw_one_vertex();
+      word_before = '0;
+      lower = '0;
+    end else begin
+      address = microcode_address(PULSE_WORD, 1'b1);
+      microcode_write(PULSE_WORD, {$urandom, $urandom});
+      word_before = microcode_known[PULSE_WORD];
+      value = word_before[63:32] ^ ($urandom | 32'h1);
+      lower = word_before[31:0] ^ 32'h5a5a_5a5a;
+      write_expect(microcode_address(PULSE_WORD, 1'b0), lower, 4'hf, OKAY, "microcode lower half before a reset pulse");
+    end
+
+    // Offer the write on both channels, so that the slave takes it on the second bus edge after the offer
+    bus_drive_point();
+    planned_cycle = bus_edge_cycle + 4;
+    if (late) begin
+      drive_point();
+    end
+    offered_cycle = cycle;
+    irq_raised = 1'b0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge bus_clk);
+        irq_raised |= irq;
+      end
+    join_none
+    fork
+      timed_access(1'b1, address, value, response, read_data, taken_cycle, answer_cycle);
+      begin
+        fraction = offset == 0 ? $urandom_range(95, 30) : $urandom_range(95, 5);
+        while (cycle < offered_cycle + offset) begin
+          @(posedge clk);
+        end
+        #(period_ns * fraction / 100.0 - (offset == 0 ? skew_ns : 0.0));
+        rst_n = 1'b0;
+        asserted_cycle = cycle;
+        expect_reset_asserted(cycle);
+        #(period_ns * width);
+        rst_n = 1'b1;
+        released_cycle = cycle;
+        expect_reset_released(cycle);
+      end
+    join
+    wait_core_out_of_reset();
+    watching = 1'b0;
+    if (taken_cycle != planned_cycle || released_cycle != asserted_cycle + width) begin
+      fail($sformatf("%s: taken at cycle %0d, planned for %0d, rst_n low in cycles %0d to %0d", what, taken_cycle,
+                     planned_cycle, asserted_cycle, released_cycle));
+    end
+
+    // Judge the response by the state that the write left
+    if (kind == REGISTER_WRITE) begin
+      read_register(ADDR_IRQ_ENABLE, irq_enable);
+      found = $sformatf("IRQ_ENABLE %08h, irq %s", irq_enable, irq_raised ? "rose" : "stayed low");
+    end else begin
+      read_register(microcode_address(PULSE_WORD, 1'b0), word_after[31:0]);
+      read_register(microcode_address(PULSE_WORD, 1'b1), word_after[63:32]);
+      found = $sformatf("word %0d %016h (before %016h)", PULSE_WORD, word_after, word_before);
+    end
+    expect_answer(kind, taken_cycle, expected_response, expected_cycle, acknowledged);
+
+    // A write acknowledged on edge R is answered OKAY, but the reset clears IRQ_ENABLE on that same edge
+    if (kind == REGISTER_WRITE) begin
+      if (response == OKAY) begin
+        consistent = irq_enable == value || irq_raised || acknowledged == core_reset_edge;
+      end else begin
+        consistent = response == SLVERR && irq_enable == 32'h0 && !irq_raised;
+      end
+    end else begin
+      if (response == OKAY) begin
+        consistent = word_after == {value, lower};
+      end else begin
+        consistent = response == SLVERR && word_after == word_before;
+      end
+    end
+    microcode_known[PULSE_WORD] = word_after;
+    if (response == OKAY) begin
+      pulse_okay++;
+    end else begin
+      pulse_error++;
+    end
+    if (!consistent) begin
+      pulse_inconsistent++;
+      fail($sformatf("%s: taken at cycle %0d, rst_n fell in cycle %0d, %s registered %0d cycles after the take, but %s",
+                     what, taken_cycle, asserted_cycle, response_name(response), answer_cycle - taken_cycle, found));
+    end
+
+    // Compare with the cycle model
+    if (response != expected_response || answer_cycle != expected_cycle) begin
+      pulse_off_model++;
+      fail($sformatf("%s: %s registered %0d cycles after the take, the model expects %s after %0d", what,
+                     response_name(response), answer_cycle - taken_cycle, response_name(expected_response),
+                     expected_cycle - taken_cycle));
+    end
+    if (kind == REGISTER_WRITE) begin
+      if (irq_enable != (response == OKAY && taken_cycle >= core_copy_rises ? value : 32'h0)) begin
+        pulse_off_model++;
+        fail($sformatf("%s: %s, then %s, the model expects IRQ_ENABLE %08h", what, response_name(response), found,
+                       response == OKAY && taken_cycle >= core_copy_rises ? value : 32'h0));
+      end
+      if (irq_raised != (response == OKAY && acknowledged < core_reset_edge)) begin
+        pulse_off_model++;
+        fail($sformatf("%s: %s, then %s, the model expects irq %s", what, response_name(response), found,
+                       response == OKAY && acknowledged < core_reset_edge ? "to rise" : "to stay low"));
+      end
+    end
+  endtask
+
+  // Both writes against pulses of 1 to 3 cycles, falling 0 to 14 cycles after the offer, on both phases of axi_clk_en
+  task automatic pulses_against_writes;
+    int kinds[2];
+    kinds = '{MICROCODE_WRITE, REGISTER_WRITE};
+    foreach (kinds[k]) begin
+      for (int late = 0; late < 2; late++) begin
+        pulse_okay = 0;
+        pulse_error = 0;
+        pulse_inconsistent = 0;
+        pulse_off_model = 0;
+        for (int width = 1; width <= PULSE_WIDTH_LIMIT; width++) begin
+          for (int offset = 0; offset <= PULSE_OFFSET_LIMIT; offset++) begin
+            pulse_against_write(kinds[k], late[0], width, offset);
+          end
+        end
+        progress($sformatf("%s offered %s, against rst_n pulses: %0d OKAY, %0d SLVERR, %0d inconsistent, %0d off the model",
+                           {pulse_write_name(kinds[k]), "s"}, offer_phase_name(late[0]), pulse_okay, pulse_error,
+                           pulse_inconsistent, pulse_off_model));
+      end
     end
   endtask

@@ -1078,6 +1078,8 @@
     reset_write_phases();
     progress("single accesses against the assertion and the release of rst_n");
     reset_against_accesses();
+    progress("upper-half microcode and IRQ_ENABLE writes against short rst_n pulses");
+    pulses_against_writes();
     reset_first_cycle_access();
     progress("core reset with SFU words in flight");
     reset_in_sfu_traffic();

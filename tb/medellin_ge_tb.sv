@@ -106,7 +106,12 @@ module medellin_ge_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // Another lane count for a run outside sign-off, which builds the bench with the RTL's default
+`ifdef BENCH_LANES
+  medellin_ge #(.LANES(`BENCH_LANES)) dut (
+`else
   medellin_ge dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
@@ -153,6 +158,7 @@ module medellin_ge_tb;
   real skew_ns = 0.3125;
   longint cycle = 0;
   string test_name = "";
+  string case_folder = "tests/cases/";
   int seed = 1;
   int lanes = 2;
   int error_count = 0;
@@ -390,6 +396,9 @@ module medellin_ge_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if ($value$plusargs("cases=%s", case_folder)) begin
+      case_folder = {case_folder, "/"};
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));

@@ -333,15 +333,16 @@ finished after 100,000 cycles.
                                            values after it, microcode writes at 12 phases around the assertion and
                                            ``LOOP_START`` writes at 7 phases around the release (the response must
                                            agree with the outcome). Single accesses against each cycle around both
-                                           edges of ``rst_n`` (see below). A vertex beat, a state beat and an AXI4-Lite
-                                           read in the first cycle after the release. A core reset while the SFU is
-                                           busy and drops overlapping words, with a draw of SFU words started at once
-                                           after it (sticky bits clear, exact results). A core reset while a commit
-                                           waits for its draw (``st_ready`` rises, bank 0 is active with the rows
-                                           written before the reset). A core reset in a run of 122 words with no active
-                                           lane, after the records of both slots in every lane have been partly
-                                           written. The following records must hold only their own writes. Then a full
-                                           ``lighting`` replay
+                                           edges of ``rst_n``, and microcode and ``IRQ_ENABLE`` writes against
+                                           ``rst_n`` pulses of 1 to 3 cycles (see below). A vertex beat, a state beat
+                                           and an AXI4-Lite read in the first cycle after the release. A core reset
+                                           while the SFU is busy and drops overlapping words, with a draw of SFU words
+                                           started at once after it (sticky bits clear, exact results). A core reset
+                                           while a commit waits for its draw (``st_ready`` rises, bank 0 is active with
+                                           the rows written before the reset). A core reset in a run of 122 words with
+                                           no active lane, after the records of both slots in every lane have been
+                                           partly written. The following records must hold only their own writes. Then
+                                           a full ``lighting`` replay
    ``+test=axi_reset``       R7            Three ``axi_rst_n`` pulses while ``skinning`` runs and background accesses
                                            are in flight. ``ID`` is read from the first bus cycle after each release,
                                            and an IRQ_ENABLE write cut by the reset must be whole or absent
@@ -367,26 +368,45 @@ to be served ahead of a read offered with it or after it, as a whole write is.
 Accesses against the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI slave sees the core reset through two flip-flops on ``axi_clk``, so
-its refusal of core accesses and ``AXI_STATUS.CORE_RESET`` follow ``rst_n``
-by two bus edges at both ends. The ``core_reset`` run places single accesses
-against each edge of ``rst_n`` and predicts every outcome with a small cycle
-model of the slave in ``tb/core_reset_timing.svh``. The reference model
-leaves resets out, so it needed no change.
+The ``core_reset`` run places single accesses against each edge of a long
+``rst_n``, and two writes against short ``rst_n`` pulses. A small cycle model
+in ``tb/core_reset_timing.svh`` predicts every outcome from the core-reset
+paragraphs of :doc:`specification` (section "Clocks, resets and modes"). The
+reference model leaves resets out, so it needed no change.
 
-The model starts from the ``clk`` cycle in which ``rst_n`` moved. After an
-assertion, the slave's decisions see the reset from the third bus edge on.
-After a release, the core domain leaves reset on the second ``clk`` edge, and
-the slave's decisions stop seeing the reset from the third bus edge after
-that one. An access that the slave takes while it sees the reset is answered
-SLVERR on the same edge. Every other core access is handed over, and the core
-acknowledges it one ``clk`` edge later for a register, three for a microcode
-write and five for a microcode read, unless the reset has asserted by then.
-The slave registers the response on the next bus edge, OKAY with the data
-read on the acknowledge edge. Without an acknowledge, it answers SLVERR on the
-first bus edge at which it sees the reset.
+The model counts ``clk`` edges from the cycle in which ``rst_n`` moved. These
+are its rules:
 
-.. table:: Accesses placed against ``rst_n``
+* The slave's copy of the core reset is seen by its decisions from the third
+  bus edge after an assertion. After a release, the core domain leaves reset
+  on the second ``clk`` edge, and the copy is seen to end from the third bus
+  edge after that one. A core access that the slave takes while it sees the
+  reset is answered SLVERR on the same edge, and ``AXI_STATUS.CORE_RESET``
+  reads the copy.
+* Every other core access is handed over on the edge that takes it. The core
+  acknowledges it one ``clk`` edge later for a register, three for a
+  microcode write and five for a microcode read.
+* Edge R is the first ``clk`` edge after the assertion. The core's registered
+  copy of the reset rises on the third edge after the release. An access
+  acknowledged on or before R is performed with OKAY. For a register write
+  acknowledged on R, the reset clears the register on that edge. An access
+  handed over on or after the edge at which the registered copy rises is
+  served normally. Any other access changes nothing and is answered SLVERR on
+  the edge after R, or on the edge after the hand-over if that comes later.
+* The slave registers the answer on the next bus edge, with the data read on
+  the acknowledge edge.
+
+Note that the specification's outcome rule names only edge R and does not
+say what happens to an access handed over on the edge at which the
+registered copy rises. The model serves it, because the core then decides
+with its copy high. This case arises when a one-cycle pulse falls in a cycle
+that begins with a bus edge and the slave takes the write on the second bus
+edge after that. With ``+seed=18``, ``rst_n`` falls in cycle 20676 and rises
+in cycle 20677, the core domain leaves reset at edge 20679, its copy rises at
+20680, the slave takes the microcode write at 20680, and the core writes the
+word at 20683. OKAY is registered at 20684.
+
+.. table:: Single accesses placed against ``rst_n``
 
    ===============  =========================================  ===================================================
    Access           Target                                     Checked afterwards
@@ -394,10 +414,11 @@ first bus edge at which it sees the reset.
    AXI_STATUS read  ``AXI_STATUS``                             The CORE_RESET bit that the model gives
    Register read    ``LOOP_END``, written beforehand           The data read before the reset, or 0 after SLVERR.
                                                                ``LOOP_END`` reads 0
-   Register write   ``IRQ_ENABLE`` with ``DRAW_DONE`` set by   ``irq`` rises before the reset after OKAY and never
-                    a draw (assertion), ``LOOP_START``         after SLVERR, and ``IRQ_ENABLE`` reads 0
-                    (release)                                  (assertion). ``LOOP_START`` holds the value after
-                                                               OKAY and reads 0 after SLVERR (release)
+   Register write   ``IRQ_ENABLE`` with ``DRAW_DONE`` set by   ``irq`` rises before the reset after OKAY, unless
+                    a draw (assertion), ``LOOP_START``         the write was acknowledged on edge R, and never
+                    (release)                                  after SLVERR. ``IRQ_ENABLE`` reads 0 (assertion).
+                                                               ``LOOP_START`` holds the value after OKAY and
+                                                               reads 0 after SLVERR (release)
    Microcode read   Lower half of a scratch word               The data, and the word unchanged
    Microcode write  Upper half of a scratch word, after a      The new word after OKAY, the old one after SLVERR.
                     lower-half write (assertion)               After a release only the upper half is compared,
@@ -413,6 +434,28 @@ must equal the model's. After each response, ``s_axi_bready`` and
 ``s_axi_rready`` stay low for 12 bus cycles, and a valid output that rises
 in that time fails the run as a second response.
 
+The short pulses hold ``rst_n`` low for exactly 1, 2 or 3 ``clk`` cycles. A
+pulse falls at a random point of each of the 15 cycles from the one in which
+the write is offered to 14 cycles after it. The write is offered on both
+channels at once, either just after a bus edge or one cycle later, and the
+slave takes it on the second bus edge after the offer. Each write is
+therefore placed 90 times:
+
+* an upper-half write of microcode word 914, after a lower-half write, over
+  a word with a known value,
+* an ``IRQ_ENABLE`` write of ``DRAW_DONE``, after a draw of one vertex has
+  set ``STATUS.DRAW_DONE``, with ``IRQ_ENABLE`` at 0 before it.
+
+Every placement passes a consistency check that needs no model. A microcode
+write must leave the new word after OKAY and the old word after SLVERR. An
+``IRQ_ENABLE`` write answered SLVERR must leave the register at 0 with
+``irq`` low throughout. One answered OKAY must leave the register set, or
+must have raised ``irq`` before the reset cleared the register, unless the
+model places its acknowledge on edge R. The response, the bus edge that
+registers it, the register value and ``irq`` must then also equal the
+model's, and a second response fails the run as above. The run prints the
+OKAY, SLVERR, inconsistent and off-model counts for each write and phase.
+
 .. table:: Outcomes of the single accesses (``+seed=18``)
 
    ===============  ==================  ====================
@@ -420,24 +463,42 @@ in that time fails the run as a second response.
                     (OKAY, SLVERR)      (OKAY, SLVERR)
    ===============  ==================  ====================
    AXI_STATUS read  14, 0               11, 0
-   Register read    7, 7                4, 7
-   Register write   7, 7                4, 7
-   Microcode read   3, 11               4, 7
-   Microcode write  5, 9                4, 7
+   Register read    8, 6                4, 7
+   Register write   8, 6                4, 7
+   Microcode read   4, 10               4, 7
+   Microcode write  6, 8                4, 7
    ===============  ==================  ====================
 
-The run passes on the design with seeds 1 to 8 and 18. On a copy of the RTL
-whose slave still reads the core reset directly, it fails with 50 errors for
-each of these seeds. ``AXI_STATUS`` reads 1, and later 0, two bus edges
-before the model expects. SLVERR comes one or two bus cycles early for core
-accesses taken in the four cycles before the assertion and for those that
-the reset meets before the core acknowledges them. Accesses taken one to four
-cycles after the core domain leaves reset are performed with OKAY instead of
-refused. The response codes and the state afterwards agree on the
-assertion side, because in a zero-delay simulation every flip-flop of the old
-slave also sees one value of the reset. A slave that both hands an access over
-and answers it therefore can't be produced from the ports, and the second
-response and state checks have not been seen to fail.
+.. table:: Outcomes of the writes against short pulses (``+seed=18``)
+
+   ====================  ==========================  ====  ======
+   Write                 Offered                     OKAY  SLVERR
+   ====================  ==========================  ====  ======
+   Microcode upper half  Just after a bus edge       28    17
+   Microcode upper half  One cycle after a bus edge  30    15
+   ``IRQ_ENABLE``        Just after a bus edge       34    11
+   ``IRQ_ENABLE``        One cycle after a bus edge  36    9
+   ====================  ==========================  ====  ======
+
+The run passes on the design with seeds 1 to 8 and 18, at ``LANES = 2`` and
+at ``LANES = 3``. No placement is inconsistent or off the model, and the
+counts are the same for every seed and both lane counts, because the random
+point within a cycle moves no edge.
+
+The run fails on the RTL from before the core-reset repair, in which the
+slave answered a handed-over access SLVERR at the first bus edge at which its
+own copy saw the reset. With every seed above and at both lane counts, 33 of
+the 90 microcode writes (18 offered just after a bus edge, 15 one cycle
+later) are answered SLVERR but leave the new word, and 9 of the 90
+``IRQ_ENABLE`` writes are answered SLVERR but leave the register set. For
+example, a one-cycle pulse that falls two cycles before the edge that takes
+the write gets SLVERR registered four cycles after the take, while the core
+leaves reset in time to write the word. In all, 134 errors are counted. The
+single accesses differ from the model in 18 placements, all against the
+assertion. There, SLVERR is registered two bus cycles late, and the accesses
+acknowledged on edge R are refused. A long reset keeps the core in reset
+until the slave has answered, so only the short pulses show an access that
+is both refused and performed.
 
 Unit clock gate checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -490,6 +551,20 @@ each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
 the reason until the design passes it.
+
+Sign-off builds the testbench at the default ``LANES = 2`` only. To run it at
+three lanes, use::
+
+   make bench-lanes3
+
+The target makes the cases for three lanes with ``scripts/gen_cases.py
+--lanes 3`` in ``build/bench-lanes3/cases``, builds the testbench with
+Verilator and ``BENCH_LANES=3`` defined, which sets the parameter of ``dut``,
+and passes the cases to each run with ``+cases=``. It runs the runs that
+``LANES3_RUNS`` lists (``core_reset`` alone so far) with ``+seed=18``, and
+fails when a run does not end with ``BENCH PASS``, times out, or a tool or
+file is missing. The build is unoptimized, so the target takes about one
+minute, and CI runs it with the unit benches.
 
 The workload prints ``FIGURE lane_cycles_per_vertex`` as the specification
 defines it. At ``LANES = 2`` the 576 vertices make four full batches of 128
@@ -547,8 +622,9 @@ What is not checked
   clock gate checks judge only the idle windows.
 * A register-file write enable held high, as listed above for the mutants.
 * A ``vtx_last`` beat inside a vertex, whose other beats read unspecified data.
-* Lane counts other than the default. The testbench reads ``CONFIG.LANES`` and
-  refuses a case made for another count.
+* Lane counts other than the default, apart from the runs of
+  ``make bench-lanes3``. The testbench reads ``CONFIG.LANES`` and refuses a
+  case made for another count. ``LANES = 1`` is not run.
 * The ``shift`` mode. ``scan_mode`` and ``scan_enable`` are held at 0, and scan
   is covered by the scan shift simulation.
 

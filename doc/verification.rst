@@ -546,7 +546,7 @@ You run the testbench through sign-off, from the project's root::
    signoff run signoff/medellin_ge.toml --only design,bench
 
 The build takes about eight minutes, and the twelve runs together take about
-one second of processor time for about 127,000 simulated cycles. The log of
+one second of processor time for about 151,000 simulated cycles. The log of
 each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
@@ -617,6 +617,10 @@ What is not checked
 
 * A write of 1 to a sticky bit on the edge at which the bit is set, since that
   edge can't be placed from the ports.
+* Whether a register write acknowledged on edge R of a core reset was
+  performed, since the reset clears the register on that edge. The
+  ``core_reset`` run accepts OKAY there because the model places the
+  acknowledge on R.
 * The wrap of ``VERTEX_COUNT`` at 2^32.
 * A lane's clock gates while a batch holds no vertex for that lane. The unit
   clock gate checks judge only the idle windows.

@@ -12,8 +12,8 @@ Ports
 Every vertex and state port input goes straight into a flip-flop, and every
 output of the vertex, state and output ports comes straight out of one. The
 exception is ``out_ready``, which also drives the hold enable of the output
-register, so that the port sends one record per cycle and holds ``out_data``
-while ``out_ready`` is low. The ready and valid outputs pass one AND gate with
+register and the read of the output buffers, so that the port sends one
+record per cycle and holds ``out_data`` while ``out_ready`` is low. The ready and valid outputs pass one AND gate with
 their domain's synchronized reset after the flip-flop, so they fall as soon as
 a reset is asserted. The AXI4-Lite outputs come from flip-flops in the AXI
 domain.

@@ -396,16 +396,6 @@ are its rules:
 * The slave registers the answer on the next bus edge, with the data read on
   the acknowledge edge.
 
-Note that the specification's outcome rule names only edge R and does not
-say what happens to an access handed over on the edge at which the
-registered copy rises. The model serves it, because the core then decides
-with its copy high. This case arises when a one-cycle pulse falls in a cycle
-that begins with a bus edge and the slave takes the write on the second bus
-edge after that. With ``+seed=18``, ``rst_n`` falls in cycle 20676 and rises
-in cycle 20677, the core domain leaves reset at edge 20679, its copy rises at
-20680, the slave takes the microcode write at 20680, and the core writes the
-word at 20683. OKAY is registered at 20684.
-
 .. table:: Single accesses placed against ``rst_n``
 
    ===============  =========================================  ===================================================

@@ -309,17 +309,9 @@
     #(skew_ns);
   endtask
 
-  // Replay one case and check its records and STATUS
-  task automatic replay_case(input string name, input int traffic);
-    bit loaded;
+  // Load a case, make its setup writes, queue its records and set CTRL.RUN
+  task automatic start_case(input string name, input string label, output bit loaded);
     logic [31:0] status;
-    logic [31:0] count;
-    longint started;
-    longint limit;
-    string label;
-    label = traffic == STEADY ? name : traffic == RANDOM ? {name, " with gaps"} :
-            traffic == SLOW_VERTICES ? {name, " with a slow vertex source"} :
-            traffic == DRAIN_BEFORE_STATE ? {name, " with drains before state beats"} : {name, " with waits before batches close"};
     case_aborted = 1'b0;
     load_case(name, loaded);
     if (!loaded) begin
@@ -339,29 +331,18 @@
       write_expect(case_setup[index][45:32], case_setup[index][31:0], 4'hf, OKAY, $sformatf("case %s setup write %0d", name, index));
     end
 
-    // Run the traffic
+    // Queue the records and start
     start_output_check(label);
     for (int index = 0; index < int'(case_meta[2]); index++) begin
       expected_queue.push_back(case_output[index][256:0]);
     end
     write_register(ADDR_CTRL, 32'h1);
-    output_traffic = traffic == STEADY || traffic == WAITS_BEFORE_CLOSE || traffic == DRAIN_BEFORE_STATE ? STEADY : RANDOM;
-    started = cycle;
-    limit = 400 * (longint'(case_meta[0]) + longint'(case_meta[2])) + 20000;
-    if (traffic == WAITS_BEFORE_CLOSE || traffic == SLOW_VERTICES || traffic == DRAIN_BEFORE_STATE) begin
-      limit += 1600 * longint'(case_meta[0]);
-    end
-    case_traffic = 1'b1;
-    drive_case_inputs(traffic);
-    if (!case_aborted) begin
-      wait_for_records(limit, label);
-    end
-    case_traffic = 1'b0;
-    output_traffic = STEADY;
-    if (case_aborted) begin
-      progress($sformatf("case %s stopped by the core reset after %0d of %0d records", label, output_index, case_meta[2]));
-      return;
-    end
+  endtask
+
+  // Check that no record follows the last one, check STATUS and VERTEX_COUNT, and stop the sequencer
+  task automatic finish_case(input string name, input string label, input longint started);
+    logic [31:0] status;
+    logic [31:0] count;
 
     // No record may follow the last one, and every unit is idle
     units_idle = 1'b1;
@@ -387,4 +368,39 @@
     write_register(ADDR_CTRL, 32'h0);
     wait_status(STATUS_RUNNING, 32'h0, 200, $sformatf("case %s stop", name));
     progress($sformatf("case %s: %0d records in %0d cycles, %0d differ", label, output_index, cycle - started, output_mismatches));
+  endtask
+
+  // Replay one case and check its records and STATUS
+  task automatic replay_case(input string name, input int traffic);
+    bit loaded;
+    longint started;
+    longint limit;
+    string label;
+    label = traffic == STEADY ? name : traffic == RANDOM ? {name, " with gaps"} :
+            traffic == SLOW_VERTICES ? {name, " with a slow vertex source"} :
+            traffic == DRAIN_BEFORE_STATE ? {name, " with drains before state beats"} : {name, " with waits before batches close"};
+    start_case(name, label, loaded);
+    if (!loaded) begin
+      return;
+    end
+
+    // Run the traffic
+    output_traffic = traffic == STEADY || traffic == WAITS_BEFORE_CLOSE || traffic == DRAIN_BEFORE_STATE ? STEADY : RANDOM;
+    started = cycle;
+    limit = 400 * (longint'(case_meta[0]) + longint'(case_meta[2])) + 20000;
+    if (traffic == WAITS_BEFORE_CLOSE || traffic == SLOW_VERTICES || traffic == DRAIN_BEFORE_STATE) begin
+      limit += 1600 * longint'(case_meta[0]);
+    end
+    case_traffic = 1'b1;
+    drive_case_inputs(traffic);
+    if (!case_aborted) begin
+      wait_for_records(limit, label);
+    end
+    case_traffic = 1'b0;
+    output_traffic = STEADY;
+    if (case_aborted) begin
+      progress($sformatf("case %s stopped by the core reset after %0d of %0d records", label, output_index, case_meta[2]));
+      return;
+    end
+    finish_case(name, label, started);
   endtask

@@ -48,6 +48,7 @@ module medellin_ge_tb;
   localparam int WAITS_BEFORE_CLOSE = 3;
   localparam int HELD = 4;
   localparam int DRAIN_BEFORE_STATE = 5;
+  localparam int PATTERN = 6;
 
   // Waiting limits
   localparam int AXI_WAIT_LIMIT = 400;
@@ -351,7 +352,11 @@ module medellin_ge_tb;
 
   // Back-pressure at the output port
   int output_traffic = STEADY;
+  bit ready_pattern[$];
+  bit stall_window_armed = 1'b0;
+  bit stall_window = 1'b0;
 
+  // A pattern drives one out_ready bit per cycle and then holds out_ready high
   initial begin
     int hold;
     hold = 0;
@@ -361,6 +366,12 @@ module medellin_ge_tb;
         out_ready = 1'b1;
       end else if (output_traffic == HELD) begin
         out_ready = 1'b0;
+      end else if (output_traffic == PATTERN) begin
+        out_ready = ready_pattern.size() > 0 ? ready_pattern.pop_front() : 1'b1;
+        if (stall_window_armed) begin
+          stall_window = 1'b1;
+          stall_window_armed = 1'b0;
+        end
       end else if (hold > 0) begin
         hold--;
       end else begin
@@ -373,6 +384,7 @@ module medellin_ge_tb;
   `include "axi_master.svh"
   `include "case_replay.svh"
   `include "directed_tests.svh"
+  `include "output_stall.svh"
   `include "core_reset_timing.svh"
 
   // Stop a run that hangs
@@ -386,21 +398,9 @@ module medellin_ge_tb;
     finish_run();
   end
 
-  // Reset both domains, then run the test that +test names
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    for (int index = 0; index < MICROCODE_WORDS; index++) begin
-      microcode_known_valid[index] = 1'b0;
-      microcode_known[index] = '0;
-    end
-    $display("[cycle 0] %s: seed %0d, period %0.3f ns", test_name, seed, period_ns);
-    power_on_reset();
-    case (test_name)
+  // Run one test by name
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "strides": test_strides();
       "lighting": test_lighting();
@@ -413,8 +413,33 @@ module medellin_ge_tb;
       "axi": test_axi();
       "same_edge": test_same_edge();
       "draw_gaps": test_draw_gaps();
-      default: fail($sformatf("unknown test %s", test_name));
+      "output_stall": test_output_stall();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Reset both domains, then run the tests that +test names, separated by commas
+  initial begin
+    int start;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    for (int index = 0; index < MICROCODE_WORDS; index++) begin
+      microcode_known_valid[index] = 1'b0;
+      microcode_known[index] = '0;
+    end
+    $display("[cycle 0] %s: seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    power_on_reset();
+    start = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_test(test_name.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
     finish_run();
   end
 

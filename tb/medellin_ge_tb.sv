@@ -421,6 +421,7 @@ module medellin_ge_tb;
   // Reset both domains, then run the tests that +test names, separated by commas
   initial begin
     int start;
+    string test_names[$];
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -436,9 +437,12 @@ module medellin_ge_tb;
     start = 0;
     for (int position = 0; position <= test_name.len(); position++) begin
       if (position == test_name.len() || test_name[position] == ",") begin
-        run_test(test_name.substr(start, position - 1));
+        test_names.push_back(test_name.substr(start, position - 1));
         start = position + 1;
       end
+    end
+    while (test_names.size() > 0) begin
+      run_test(test_names.pop_front());
     end
     finish_run();
   end

@@ -230,7 +230,9 @@ every other cycle, and the testbench rebuilds the bus clock from ``clk`` and
 changes its signals only after the rising edges of ``axi_clk``. Every input
 changes a quarter period after a rising edge, and outputs are sampled at the
 rising edge. ``+seed`` seeds the random gaps, back-pressure and reset offsets,
-so a run repeats exactly.
+so a run repeats exactly. ``+test`` can name several tests separated by
+commas (``+test=skinning,output_stall``), which run in turn after one
+power-on reset.
 
 A replay loads the microcode through the AXI4-Lite window, two halves per
 word. It writes only the words of the loop body and the other non-zero
@@ -313,6 +315,9 @@ finished after 100,000 cycles.
    ``+test=lighting``        R3, R9        ``lighting`` with gaps, then with waits before batches close. The
                                            conflict and overlap bits must stay clear
    ``+test=skinning``        R5            ``skinning`` with gaps
+   ``+test=output_stall``                  ``workload`` with both output sets filled while ``out_ready`` is low, then
+                                           drained under stall patterns. Every cycle with ``out_ready`` high must
+                                           take a record while records wait (see below)
    ``+test=forwarding``      R1            ``forwarding``, ``specials`` and ``arith`` with gaps
    ``+test=commits``         R2, R3, R6    ``commits`` with gaps, with a slow vertex source, and with waits before
                                            batches close
@@ -355,6 +360,9 @@ finished after 100,000 cycles.
                                            other half comes later, or while its response waits (the read returns the
                                            written value), and ``STRIDE`` written with partial strobes
    ========================  ============  ============================================================================
+
+Sign-off allows twelve runs, so ``design.json`` runs ``skinning`` and
+``output_stall`` as one entry, ``+test=skinning,output_stall +seed=22``.
 
 During a core reset, ``ID`` must answer OKAY with its value, because it is
 in the AXI domain, and ``CONFIG`` SLVERR at once, like every other core
@@ -439,6 +447,70 @@ slave also sees one value of the reset. A slave that both hands an access over
 and answers it therefore can't be produced from the ports, and the second
 response and state checks have not been seen to fail.
 
+Output stalls
+~~~~~~~~~~~~~
+
+``out_ready`` drives the hold enable of the output register, so the port must
+send a record in every cycle in which ``out_ready`` is high and a record
+waits. The ``output_stall`` run judges this against records that are known to
+wait from the ports alone. It replays ``workload`` with ``out_ready`` low and
+offers vertex beats until two batches have closed, which fill both output
+sets. It then polls STATUS until ``INPUT_EMPTY`` reads 1, so the sequencer has
+read every beat, and waits 64 cycles more for the last retires to reach the
+output buffers. From then on every record of the two batches waits, and no
+further beat is offered until they have all left. These cycles form one
+window of the run.
+
+In each window ``out_ready`` follows a pattern of segments, each a number of
+high cycles and then of low cycles:
+
+* an opening segment of its own in each window (6 and 1, then 1 and 3, 4 and
+  5, 2 and 2),
+* stalls of 1 to 5 cycles after 1 to 7 records (35 segments),
+* a record offered every second, third and fourth cycle, 8 times each,
+* stalls of 7, 10, 11 and 16 cycles,
+* random segments of 1 to 8 high and 1 to 6 low cycles until the window's
+  records are covered, after which ``out_ready`` stays high.
+
+A cycle of the window with ``out_ready`` high and ``out_valid`` low is
+counted as lost, and a window with a lost cycle fails the run. ``out_valid``,
+``out_data`` and ``out_last`` must also hold after a cycle with ``out_ready``
+low, and every record is compared with the case as in any replay. The run
+prints the lost cycles of each window, and for the first window that has one,
+its trace around the first lost cycle (``T`` a record taken, ``.``
+``out_ready`` low, ``-`` ``out_ready`` high and ``out_valid`` low). At
+``LANES = 2`` the 576 records make windows of 256, 256 and 64 records, and at
+``LANES = 3`` windows of 384 and 192.
+
+.. table:: Output stall runs, all with ``+seed=22``
+
+   =================  =====  ==========================================  ================  ======
+   RTL                LANES  Run                                         Lost cycles       Result
+   =================  =====  ==========================================  ================  ======
+   Current            2      ``+test=output_stall``                      0, 0, 0           PASS
+   Current            2      ``+test=skinning,output_stall`` (sign-off)  0, 0, 0           PASS
+   Current            3      ``make bench-lanes3-stall``                 0, 0              PASS
+   ``14bd267``        2      ``+test=output_stall``                      32, 23, 7         FAIL
+   ``14bd267``        2      ``+test=skinning,output_stall``             31, 26, 10        FAIL
+   ``14bd267``        3      ``+test=output_stall``                      44, 16            FAIL
+   =================  =====  ==========================================  ================  ======
+
+Commit ``14bd267`` holds the RTL before the repair of the output register.
+There the first window begins ``T-TTTT.T.TT.T-T.T-`` at both lane counts, so
+a cycle is lost right after the first record that follows the hold, and again
+after later odd stalls. No record was lost or changed in any of these runs.
+The ``output_stall`` part takes about 7,000 cycles at ``LANES = 2``.
+
+``make bench-lanes3-stall`` runs the test at ``LANES = 3``, since sign-off
+builds the testbench with the default of two lanes. It copies
+``rtl/medellin_ge.sv`` with a default of three lanes into
+``build/bench-lanes3-stall``, makes the ``workload`` case for three lanes there
+with ``gen_cases.py``, builds the testbench with Verilator on that copy and
+runs ``+test=output_stall +seed=22`` from that folder. It fails when
+Verilator, a source or a case file is missing, when the build fails, or when
+the run does not end with ``BENCH PASS``. The build takes as long as that of
+sign-off's bench.
+
 Unit clock gate checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -484,8 +556,11 @@ You run the testbench through sign-off, from the project's root::
 
    signoff run signoff/medellin_ge.toml --only design,bench
 
-The build takes about eight minutes, and the twelve runs together take about
-one second of processor time for about 127,000 simulated cycles. The log of
+The build takes about 17 minutes, and the twelve runs together take under one
+second of processor time for about 134,000 simulated cycles. Verilator puts
+every test into one coroutine of the bench's initial block, and its
+compilation takes most of the build. It grew from 8 to 17 minutes with the
+``output_stall`` run and the ``+test`` list. The log of
 each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with
@@ -547,8 +622,9 @@ What is not checked
   clock gate checks judge only the idle windows.
 * A register-file write enable held high, as listed above for the mutants.
 * A ``vtx_last`` beat inside a vertex, whose other beats read unspecified data.
-* Lane counts other than the default. The testbench reads ``CONFIG.LANES`` and
-  refuses a case made for another count.
+* Lane counts other than the default, apart from ``make bench-lanes3-stall``.
+  The testbench reads ``CONFIG.LANES`` and refuses a case made for another
+  count.
 * The ``shift`` mode. ``scan_mode`` and ``scan_enable`` are held at 0, and scan
   is covered by the scan shift simulation.
 

@@ -17,7 +17,7 @@ test: model-test
 
 # Testbench at LANES = 3, which sign-off does not build
 LANES3_BUILD ?= build/bench-lanes3
-LANES3_RUNS ?= core_reset
+LANES3_RUNS ?= core_reset output_stall
 LANES3_SEED ?= 18
 LANES3_TIME_LIMIT ?= 600
 LANES3_FILES = $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'

@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=strides +seed=11",
       "+test=lighting +seed=12",
-      "+test=skinning,output_stall +seed=22",
+      "+test=skinning,output_stall +seed=13",
       "+test=forwarding +seed=14",
       "+test=commits +seed=15",
       "+test=conflict +seed=16",

@@ -404,24 +404,100 @@ module medellin_ge_tb;
     finish_run();
   end
 
+  // Run each test from a process of its own. Verilator makes one coroutine of each process, with every
+  // task that it calls inlined, and its build time grows much faster than a coroutine's size.
+  localparam int TESTS = 13;
+  localparam string TEST_NAMES [TESTS] = '{"workload", "strides", "lighting", "skinning", "forwarding", "commits", "conflict", "core_reset", "axi_reset", "axi", "same_edge", "draw_gaps", "output_stall"};
+  int test_request = -1;
+
+  always begin
+    wait (test_request == 0);
+    test_workload();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 1);
+    test_strides();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 2);
+    test_lighting();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 3);
+    test_skinning();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 4);
+    test_forwarding();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 5);
+    test_commits();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 6);
+    test_conflict();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 7);
+    test_core_reset();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 8);
+    test_axi_reset();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 9);
+    test_axi();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 10);
+    test_same_edge();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 11);
+    test_draw_gaps();
+    test_request = -1;
+  end
+
+  always begin
+    wait (test_request == 12);
+    test_output_stall();
+    test_request = -1;
+  end
+
   // Run one test by name
   task automatic run_test(input string name);
-    case (name)
-      "workload": test_workload();
-      "strides": test_strides();
-      "lighting": test_lighting();
-      "skinning": test_skinning();
-      "forwarding": test_forwarding();
-      "commits": test_commits();
-      "conflict": test_conflict();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "axi": test_axi();
-      "same_edge": test_same_edge();
-      "draw_gaps": test_draw_gaps();
-      "output_stall": test_output_stall();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    for (int index = 0; index < TESTS; index++) begin
+      if (TEST_NAMES[index] == name) begin
+        test_request = index;
+        wait (test_request == -1);
+        return;
+      end
+    end
+    fail($sformatf("unknown test %s", name));
   endtask
 
   // Reset both domains, then run the tests that +test names, separated by commas

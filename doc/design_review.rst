@@ -12,8 +12,10 @@ and its first whole sign-off run, rows R25 to R29 from the plan of the
 production-stepping ECO and its first runs, and rows R30 and R31 from the
 clean build of d4c7b53, its ECO and their sign-off runs, rows R32 and
 R33 from the ECO of the clean build of c00982c, rows R34 to R36 from
-the threshold swaps and the routes that followed it, and rows R37 and R38
-from the second hold round with the changed nets routed alone.
+the threshold swaps and the routes that followed it, rows R37 and R38
+from the second hold round with the changed nets routed alone, and rows R39
+to R41 from tests of the laid-out release 1.0 with short core resets and
+output stalls.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -247,20 +249,20 @@ from the second hold round with the changed nets routed alone.
      - High
      - The slave samples the core reset through two flip-flops on
        ``axi_clk`` (``u_axi_slave.core_reset_sync``), and only the second
-       one drives it. CORE_RESET and the SLVERR answer now start at the
-       second ``axi_clk`` edge after assertion, as the specification states.
-       The crossing check takes the core synchronizer's output as a ``clk``
+       one drives it. CORE_RESET and the slave's own SLVERR answer start at
+       the second ``axi_clk`` edge after assertion, as the specification
+       states. An access already handed over is answered by the core alone
+       (R39). The crossing check takes the core synchronizer's output as a ``clk``
        signal, so no ``[[crossing]]`` entry can list the stages (both kinds
        tried fail with "matches no crossing", ``runs/synth-names.rst``).
      - Bench run ``core_reset``: the core reset asserted in each of 14 clk
        cycles around the edge that takes an access, and released in each of
        11, on both phases of ``axi_clk_en``, for five kinds of access, each
        checked for its response, its bus edge, read data, no second response
-       and the state afterwards. Passes. Fails on a copy of the RTL with the
-       old asynchronous read (50 errors). In zero-delay simulation every
-       flip-flop already saw one value of the reset, so the old RTL differs
-       in timing only, and the case of an access both handed over and
-       answered cannot be made from the ports.
+       and the state afterwards, and short pulses (R39). Passes. In
+       zero-delay simulation every flip-flop already saw one value of the
+       reset, so a copy of the RTL with the old asynchronous read differs
+       in timing only (50 errors of the long-reset placements).
    * - R22
      - The specification requires valid-driven clock gating of idle lanes
        and the SFU, and no test looked at the gates, so a mutant that holds
@@ -465,3 +467,63 @@ from the second hold round with the changed nets routed alone.
        ``runs/eco-hold-round.rst``, ``runs/eco-held-wires.rst``). The
        check fails on the flow's ECO: 318 of 447 clock nets differ
        (``runs/check-faults.rst``).
+
+   * - R39
+     - A core access around a core reset of one to three ``clk`` cycles was
+       answered SLVERR and still performed. The slave's two-stage copy of
+       the core reset still read 0 when it handed the access over, the core
+       left reset and performed it, and the slave then answered SLVERR from
+       its copy, which lagged the core's own reset by two bus edges. An
+       upper-half microcode write offered against such a pulse ended so in
+       18 of 90 placements at ``LANES`` 2 and 3, and an ``IRQ_ENABLE``
+       write likewise.
+     - High
+     - The slave answers only the accesses that it does not hand over. The
+       core's register block answers every hand-over, with SLVERR while a
+       registered copy of its reset is low, and the specification gives the
+       outcome of each access for every reset width.
+     - Bench run ``core_reset``: 90 placements each of an upper-half
+       microcode write and an ``IRQ_ENABLE`` write against ``rst_n`` pulses
+       of 1 to 3 cycles, checked for a response that agrees with the state
+       left and against a cycle model, at ``LANES`` 2 and 3 (``make
+       bench-lanes3``). Passes. Fails on the RTL of 14bd267 with 134
+       errors, among them 33 microcode and 9 ``IRQ_ENABLE`` writes answered
+       SLVERR and performed.
+   * - R40
+     - The synchronized core reset, which asserts asynchronously, reached
+       the write enable of the four microcode macros and the D inputs and
+       enables of flip-flops without reset through logic in the same cycle.
+       A reset close to a ``clk`` edge could leave a microcode word written
+       in part, while the acknowledge decided on its own.
+     - High
+     - Each of these cones now takes registered state that the reset clears
+       on a ``clk`` edge: the microcode write enable (``access_write`` in
+       ``ge_sequencer``), the start and the two answers of
+       ``ge_control_registers``, which feed ``acknowledge``, the holding
+       register, the request contents and the response registers (from
+       ``active``), the SFU clock gate's enable (from ``sfu_reset_hold``),
+       and the output register's hold enable in ``ge_vertex_out``
+       (``output_load``, from ``output_valid``), which also drives the
+       output buffers' read since R41. Every other use of the reset in the
+       RTL is a flip-flop's reset branch, the synchronizers, or the AND of
+       a ready or valid port output, which inside the block only
+       flip-flops with reset read.
+     - None in simulation, since zero-delay simulation gives every cone one
+       value of the reset. The cones were found by a search of the RTL for
+       every use of the reset outside a reset branch. The ``core_reset``
+       run of R39 runs on the repaired RTL.
+   * - R41
+     - After an output stall of odd length, ``out_valid`` fell for one cycle
+       with records waiting (``TTTTTT.T-TTTTTTTT``, ``T`` a record taken,
+       ``.`` ``out_ready`` low, ``-`` no record). A fetched record that the
+       output register could not take was dropped and fetched again a cycle
+       later, so the fetch alternated during a stall.
+     - Medium
+     - The dropped record is read again in the same cycle. Only a record
+       write to the same output buffer stops that read, and the read
+       pointer then steps back, as the specification states.
+     - Bench run ``output_stall``: the records of two batches drained under
+       stalls of 1 to 16 cycles and random patterns, with every cycle that
+       has ``out_ready`` high and records waiting required to take one, at
+       ``LANES`` 2 and 3. Passes. Fails on the RTL of 14bd267 with 69 lost
+       cycles at ``LANES`` 2 and 63 at 3.

@@ -363,7 +363,7 @@ finished after 100,000 cycles.
    ========================  ============  ============================================================================
 
 Sign-off allows twelve runs, so ``design.json`` runs ``skinning`` and
-``output_stall`` as one entry, ``+test=skinning,output_stall +seed=22``.
+``output_stall`` as one entry, ``+test=skinning,output_stall +seed=13``.
 
 During a core reset, ``ID`` must answer OKAY with its value, because it is
 in the AXI domain, and ``CONFIG`` SLVERR at once, like every other core
@@ -533,34 +533,22 @@ its trace around the first lost cycle (``T`` a record taken, ``.``
 ``LANES = 2`` the 576 records make windows of 256, 256 and 64 records, and at
 ``LANES = 3`` windows of 384 and 192.
 
-.. table:: Output stall runs, all with ``+seed=22``
+.. table:: Output stall runs
 
-   =================  =====  ==========================================  ================  ======
-   RTL                LANES  Run                                         Lost cycles       Result
-   =================  =====  ==========================================  ================  ======
-   Current            2      ``+test=output_stall``                      0, 0, 0           PASS
-   Current            2      ``+test=skinning,output_stall`` (sign-off)  0, 0, 0           PASS
-   Current            3      ``make bench-lanes3-stall``                 0, 0              PASS
-   ``14bd267``        2      ``+test=output_stall``                      32, 23, 7         FAIL
-   ``14bd267``        2      ``+test=skinning,output_stall``             31, 26, 10        FAIL
-   ``14bd267``        3      ``+test=output_stall``                      44, 16            FAIL
-   =================  =====  ==========================================  ================  ======
+   =================  =====  ===========================================  ===========  ======
+   RTL                LANES  Run                                          Lost cycles  Result
+   =================  =====  ===========================================  ===========  ======
+   Current            2      ``+test=skinning,output_stall +seed=13``     0, 0, 0      PASS
+   Current            3      ``make bench-lanes3`` (``+seed=18``)         0, 0         PASS
+   ``14bd267``        2      ``+test=skinning,output_stall +seed=13``     30, 30, 9    FAIL
+   ``14bd267``        3      ``make bench-lanes3`` (``+seed=18``)         45, 18       FAIL
+   =================  =====  ===========================================  ===========  ======
 
 Commit ``14bd267`` holds the RTL before the repair of the output register.
-There the first window begins ``T-TTTT.T.TT.T-T.T-`` at both lane counts, so
-a cycle is lost right after the first record that follows the hold, and again
-after later odd stalls. No record was lost or changed in any of these runs.
-The ``output_stall`` part takes about 7,000 cycles at ``LANES = 2``.
-
-``make bench-lanes3-stall`` runs the test at ``LANES = 3``, since sign-off
-builds the testbench with the default of two lanes. It copies
-``rtl/medellin_ge.sv`` with a default of three lanes into
-``build/bench-lanes3-stall``, makes the ``workload`` case for three lanes there
-with ``gen_cases.py``, builds the testbench with Verilator on that copy and
-runs ``+test=output_stall +seed=22`` from that folder. It fails when
-Verilator, a source or a case file is missing, when the build fails, or when
-the run does not end with ``BENCH PASS``. The build takes as long as that of
-sign-off's bench.
+There the first window begins ``T-TTTT.T.TT.T-T.T-``, so a cycle is lost
+right after the first record that follows the hold, and again after later
+odd stalls. No record was lost or changed in any of these runs. The
+``output_stall`` part takes about 7,000 cycles at ``LANES = 2``.
 
 Unit clock gate checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -623,10 +611,10 @@ The target makes the cases for three lanes with ``scripts/gen_cases.py
 --lanes 3`` in ``build/bench-lanes3/cases``, builds the testbench with
 Verilator and ``BENCH_LANES=3`` defined, which sets the parameter of ``dut``,
 and passes the cases to each run with ``+cases=``. It runs the runs that
-``LANES3_RUNS`` lists (``core_reset`` alone so far) with ``+seed=18``, and
+``LANES3_RUNS`` lists (``core_reset`` and ``output_stall``) with ``+seed=18``, and
 fails when a run does not end with ``BENCH PASS``, times out, or a tool or
-file is missing. The build is unoptimized, so the target takes about one
-minute, and CI runs it with the unit benches.
+file is missing. The build is unoptimized, so the target takes 40 seconds,
+and CI runs it with the unit benches.
 
 The workload prints ``FIGURE lane_cycles_per_vertex`` as the specification
 defines it. At ``LANES = 2`` the 576 vertices make four full batches of 128

@@ -110,15 +110,18 @@ on a rising edge of its 400 MHz bus clock. The SoC's bus logic must be
 clocked from the same root, in phase with that edge. No offset between two
 clock ports has to be budgeted, because there is only one.
 
-``rst_n`` and ``axi_rst_n`` may be asserted asynchronously and independently.
-Each is released inside through a two-stage synchronizer, so a port's ready
+``rst_n`` and ``axi_rst_n`` may be asserted asynchronously and independently,
+at any moment and for any width. Each is released inside through a two-stage synchronizer, so a port's ready
 output rises a few ``clk`` cycles after its reset is released. A transfer
 that you offer earlier simply waits. While a reset is asserted, the ready and
 valid outputs of its domain are low, so no transfer completes. The AXI
 domain's flip-flops are reset on ``axi_clk`` edges, so keep ``axi_clk_en``
-toggling while ``axi_rst_n`` is low. A core reset alone makes AXI accesses to
-the core's registers and microcode complete with SLVERR, as described in
-:doc:`specification` (section "Clocks, resets and modes").
+toggling while ``axi_rst_n`` is low. During a core reset alone, AXI accesses
+to the core's registers and microcode complete with SLVERR and change
+nothing. An access already under way when the reset asserts is either
+performed with its own response or refused with SLVERR, never both, as
+described in :doc:`specification` (section "Clocks,
+resets and modes").
 
 
 Port timing

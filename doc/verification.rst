@@ -595,8 +595,8 @@ You run the testbench through sign-off, from the project's root::
 
    signoff run signoff/medellin_ge.toml --only design,bench
 
-The build takes about 17 minutes, and the runs together take about one
-second of processor time for about 170,000 simulated cycles. The log of
+The build took 146 seconds on a loaded machine, and the runs together
+simulate 158,228 cycles. The log of
 each run is in ``build/signoff/medellin_ge/bench/``, beside a ``.cmd`` file
 that repeats it.
 A run that fails stays in the list, and its key stands in ``tb/pending`` with

@@ -71,6 +71,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `check-faults`_    2026-12-21  ECO at c4b938f, GDS      n/a       n/a       n/a          0         0      n/a
    `rtl-repair`_      2026-12-22  Bench only               n/a       n/a       n/a          n/a       n/a    n/a
    `signoff-seventh`_ 2026-12-22  GDS and sign-off         +18.4     0.00      +30.4/+11.3  0         0      25,587 (56.5%)
+   `signoff-seventh`_ 2026-12-22  Checks only, failed      +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
    `signoff-seventh`_ 2026-12-22  ECO swap check, failed   n/a       n/a       -4.2 at FF   0         0      n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 

@@ -25,6 +25,21 @@ and wrote the base's rows of ``runs/signoff.csv``. An earlier run without
    IR drop                   2.94%                   2.92% (20.5 mV)
    ========================  ======================  ======================
 
+The worst paths of that run (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt``)::
+
+   Startpoint: u_sequencer.w_out_enable$_DFF_P_
+   Endpoint: gen_lane[1].u_clip_pack.record_data[163]$_DFF_P_
+      1.6342   data required time
+     -1.6157   data arrival time
+      0.0184   slack (MET)
+
+   Startpoint: vtx_last (input port clocked by clk)
+   Endpoint: u_vertex_in.beat_last$_DFF_P_
+      0.3404   data required time
+     -0.3517   data arrival time
+      0.0113   slack (MET)
+
 ``out_ready`` meets its budget: a session of the project's on sign-off's SS
 extraction read +35.4 ps to ``out_data`` and +58.8 ps to an output buffer's
 enable. The routed picture is ``runs/signoff-seventh.png``.
@@ -50,6 +65,10 @@ Three causes were read:
 * The check compares each swapped cell with the first swap listed for it,
   and ``wire27291`` was swapped twice (RVT to LVT to SLVT).
 
-A second repair pass on global-route parasitics with the start's extraction
-kept for unchanged nets was written but not run on the block, so it is not
-in the flow. No ECO database and no ECO sign-off exist for this base.
+Three sessions of the repair's own script, stopped after its slew repair and
+after legalization, showed the buffers' places and estimates (38 ps before and
+after the move). A second repair pass on global-route parasitics with the
+start's extraction kept for unchanged nets was written but not run on the
+block, so it is not in the flow. Next time, restart from the saved base
+(``build/flow/results/asap7/medellin_ge/base/6_final.odb``) with ``make eco``;
+without the build folder, ``make final`` takes about an hour first. No ECO database and no ECO sign-off exist for this base.

@@ -483,20 +483,7 @@ at ``LANES = 3``. No placement is inconsistent or off the model, and the
 counts are the same for every seed and both lane counts, because the random
 point within a cycle moves no edge.
 
-The run fails on the RTL from before the core-reset repair, in which the
-slave answered a handed-over access SLVERR at the first bus edge at which its
-own copy saw the reset. With every seed above and at both lane counts, 33 of
-the 90 microcode writes (18 offered just after a bus edge, 15 one cycle
-later) are answered SLVERR but leave the new word, and 9 of the 90
-``IRQ_ENABLE`` writes are answered SLVERR but leave the register set. For
-example, a one-cycle pulse that falls two cycles before the edge that takes
-the write gets SLVERR registered four cycles after the take, while the core
-leaves reset in time to write the word. In all, 134 errors are counted. The
-single accesses differ from the model in 18 placements, all against the
-assertion. There, SLVERR is registered two bus cycles late, and the accesses
-acknowledged on edge R are refused. A long reset keeps the core in reset
-until the slave has answered, so only the short pulses show an access that
-is both refused and performed.
+It fails on the RTL of release 1.0 (``runs/rtl-repair.rst``).
 
 Output stalls
 ~~~~~~~~~~~~~
@@ -533,22 +520,10 @@ its trace around the first lost cycle (``T`` a record taken, ``.``
 ``LANES = 2`` the 576 records make windows of 256, 256 and 64 records, and at
 ``LANES = 3`` windows of 384 and 192.
 
-.. table:: Output stall runs
-
-   =================  =====  ===========================================  ===========  ======
-   RTL                LANES  Run                                          Lost cycles  Result
-   =================  =====  ===========================================  ===========  ======
-   Current            2      ``+test=skinning,output_stall +seed=13``     0, 0, 0      PASS
-   Current            3      ``make bench-lanes3`` (``+seed=18``)         0, 0         PASS
-   ``14bd267``        2      ``+test=skinning,output_stall +seed=13``     30, 30, 9    FAIL
-   ``14bd267``        3      ``make bench-lanes3`` (``+seed=18``)         45, 18       FAIL
-   =================  =====  ===========================================  ===========  ======
-
-Commit ``14bd267`` holds the RTL before the repair of the output register.
-There the first window begins ``T-TTTT.T.TT.T-T.T-``, so a cycle is lost
-right after the first record that follows the hold, and again after later
-odd stalls. No record was lost or changed in any of these runs. The
-``output_stall`` part takes about 7,000 cycles at ``LANES = 2``.
+The run passes with ``+test=skinning,output_stall +seed=13`` at ``LANES =
+2`` and in ``make bench-lanes3`` at ``LANES = 3``, with no lost cycle, and
+fails on the RTL of release 1.0 (``runs/rtl-repair.rst``). Its stall part
+takes about 7,000 cycles at ``LANES = 2``.
 
 Unit clock gate checks
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 RTL repair after release 1.0: core resets and output stalls
-==========================================================
+===========================================================
 
 The RTL was frozen for release 1.0. It was changed once more, at fafa09c,
 because three faults were found in it, and the tests below fail on the

@@ -1,5 +1,5 @@
 Seventh sign-off: the base of the repaired RTL, and its ECO that stopped
-=======================================================================
+========================================================================
 
 ``make final`` at fafa09c (the RTL repair of :doc:`rtl-repair`) rebuilt the
 base on 8 threads in 62 minutes: detailed route clean after its last pass,
@@ -14,16 +14,16 @@ and wrote the base's rows of ``runs/signoff.csv``. An earlier run without
 
 .. table:: Base before and after the repair
 
-   ========================  ======================  ======================
-   Figure                    Release 1.0             fafa09c
-   ========================  ======================  ======================
-   Setup SS / TT / FF (ps)   +10.0 / +168.0 / +255.7 +18.4 / +175.1 / +247.9
-   Hold SS / TT / FF (ps)    +17.9 / +15.4 / +10.5   +30.4 / +23.4 / +11.3
-   Placed cells              52,099                  52,901
-   Clock skew (ps)           76.9                    51.7
-   Power (mW, TT)            113.5                   113.6
-   IR drop                   2.94%                   2.92% (20.5 mV)
-   ========================  ======================  ======================
+   ==========================  =========================  =========================
+   Figure                      Release 1.0                fafa09c
+   ==========================  =========================  =========================
+   Setup SS / TT / FF (ps)     +10.0 / +168.0 / +255.7    +18.4 / +175.1 / +247.9
+   Hold SS / TT / FF (ps)      +17.9 / +15.4 / +10.5      +30.4 / +23.4 / +11.3
+   Placed cells                52,099                     52,901
+   Clock skew (ps)             76.9                       51.7
+   Power (mW, TT)              113.5                      113.6
+   IR drop                     2.94%                      2.92% (20.5 mV)
+   ==========================  =========================  =========================
 
 The worst paths of that run (``timing/func/SS/setup.rpt`` and
 ``timing/func/FF/hold.rpt``)::

@@ -70,9 +70,9 @@ layout, and their area is the cell and macro area that sign-off reports.
    `eco-held-wires`_  2026-12-21  Checks only, three SDCs  n/a       n/a       n/a          n/a       n/a    n/a
    `check-faults`_    2026-12-21  ECO at c4b938f, GDS      n/a       n/a       n/a          0         0      n/a
    `rtl-repair`_      2026-12-22  Bench only               n/a       n/a       n/a          n/a       n/a    n/a
-   `signoff-seventh`_ 2026-12-22  GDS and sign-off         +18.4     0.00      +30.4/+11.3  0         0      25,587 (56.5%)
-   `signoff-seventh`_ 2026-12-22  Checks only, failed      +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
-   `signoff-seventh`_ 2026-12-22  ECO swap check, failed   n/a       n/a       -4.2 at FF   0         0      n/a
+   `signoff-7th`_     2026-12-22  GDS and sign-off         +18.4     0.00      +30.4/+11.3  0         0      25,587 (56.5%)
+   `signoff-7th`_     2026-12-22  Checks only, failed      +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
+   `signoff-7th`_     2026-12-22  ECO swap check, failed   n/a       n/a       -4.2 at FF   0         0      n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -101,7 +101,7 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _eco-hold-round: eco-hold-round.rst
 .. _eco-held-wires: eco-held-wires.rst
 .. _rtl-repair: rtl-repair.rst
-.. _signoff-seventh: signoff-seventh.rst
+.. _signoff-7th: signoff-seventh.rst
 
 The four rows of ``signoff-fourth`` after the base's are the base's
 ``--record`` and ``--release`` runs on the same databases, and the three ECO

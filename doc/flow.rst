@@ -431,8 +431,11 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 ``flow/route_repair.tcl`` repairs a routed database. A listing session for
-each corner writes the hold endpoints under 3 ps on the flow's own
-extraction. The repair session then takes out the fill and decap cells,
+each corner writes the hold endpoints under ``REPAIR_HOLD_MARGIN_PS`` on
+the flow's own extraction: 3 ps by default, 10 ps in the ECO
+(``ECO_HOLD_MARGIN_PS``), since the ECO routes the whole block again and an
+endpoint listed at 3 ps or more read -2.1 ps at FF after that reroute
+(``runs/signoff-seventh.rst``). The repair session then takes out the fill and decap cells,
 repairs transitions, puts one BUFx2 in front of each listed endpoint and
 repairs setup. Transitions are repaired to 80% of the limit
 (``REPAIR_SLEW_MARGIN = 20``), since the first ECO's reroute added up to
@@ -447,6 +450,18 @@ ECO) get a rule of double spacing, which the detailed route
 draws: their cells, places and sinks stay as they are. Nets whose pins
 changed lose their wires, global routing runs incrementally, and the block
 is routed in detail and filled again.
+
+The first pass times the nets that it makes by wire-load models, since the
+start's extraction has none for them, and legalization moves new cells
+without changing the estimates: on the base of fafa09c, slew buffers put
+over a macro were legalized 16 um away, timed at 38 ps, and read up to
+153.8 ps routed (``runs/signoff-seventh.rst``). With ``REPAIR_GRT_PASS =
+1``, which the ECO sets, a second pass follows the first's legalization:
+the changed nets are routed globally, the block is estimated from the
+global route, the start's extraction is read again for every net that did
+not change, and slew and setup are repaired once more, with the new
+changes placed as the first pass's were. The log gives the worst
+transition on the changed nets before and after this pass.
 
 The repair times its start on the extraction that the listing sessions
 wrote, and extracts nothing itself before it writes the database. An
@@ -500,10 +515,12 @@ converge (``runs/eco-held-wires.rst``).
 Threshold swaps after the ECO's route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair judges the nets that it makes by wire-load models, since the
-extraction of its start has no parasitics for them, so a few of them come
-out of the detailed route over 125 ps: a new BUFx2 that drove 7 loads over
-88.8 um read 131.8 ps at SS (``runs/signoff-fourth.rst``).
+Without its global-route pass the repair judges the nets that it makes by
+wire-load models, since the extraction of its start has no parasitics for
+them, so a few of them came out of the detailed route over 125 ps: a new
+BUFx2 that drove 7 loads over 88.8 um read 131.8 ps at SS
+(``runs/signoff-fourth.rst``). Global-route estimates also differ from
+the detailed route's wires, so the swaps stay after the pass.
 ``eco/slew_swap.tcl`` mends such nets on the routed block without moving a
 cell or a wire. At the slow corner it extracts the block and gives the
 driver of each data net with a pin over 122 ps the next faster threshold
@@ -517,7 +534,9 @@ it reads: one net's 76 wire entries became 16, and the GDS of a database
 written after it lost four short M2 pieces at flop pins, which sign-off's
 ``lvs`` found (``runs/eco-swap.rst``). A third session, with the fast
 corner alone, reports hold through each swapped cell and fails on any hold
-slack under zero. The ECO's final steps, its views and its slew check read
+slack under zero, or on a swapped cell whose master is not the one that
+its last swap made (a cell can be swapped in two rounds, RVT to LVT to
+SLVT). The ECO's final steps, its views and its slew check read
 the SLVT flavour's views besides LVT and RVT (``ECO_VT``).
 
 ``make flow-margin-timing`` times one stage at one corner with the ECO's

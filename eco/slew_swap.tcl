@@ -258,27 +258,30 @@ if {$step eq "apply"} {
   if {![file readable $list_file]} {
     fail "no list of swaps $list_file"
   }
-  set swaps [split [string trim [read [open $list_file]]] "\n"]
+  # A cell swapped in two rounds (RVT to LVT, then LVT to SLVT) is listed twice: its last entry
+  # gives the master that it ends with.
+  set final_master {}
+  foreach swap [split [string trim [read [open $list_file]]] "\n"] {
+    if {$swap ne ""} {
+      dict set final_master [lindex $swap 0] [lindex $swap 2]
+    }
+  }
   extract_routed slew_swap_check
   set worst_hold [sta::worst_slack_cmd min]
   puts [format "swap: worst hold slack %.1f ps at %s" [expr {1e12 * $worst_hold}] $corner]
   set low 0
-  foreach swap $swaps {
-    if {$swap eq ""} {
-      continue
-    }
-    set name [lindex $swap 0]
+  dict for {name made} $final_master {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $swap 2]} {
-      fail "$name is not the [lindex $swap 2] that the apply step made"
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $made} {
+      fail "$name is not the $made that the apply step made"
     }
     set paths [find_timing_paths -path_delay min -through [get_pins $name/*] -group_path_count 1]
     if {[llength $paths] == 0} {
-      puts "swap: $name [lindex $swap 2], no hold path through it"
+      puts "swap: $name $made, no hold path through it"
       continue
     }
     set slack [expr {1e12 * [[lindex $paths 0] slack]}]
-    puts [format "swap: %s %s, worst hold slack through it %.1f ps at %s" $name [lindex $swap 2] $slack $corner]
+    puts [format "swap: %s %s, worst hold slack through it %.1f ps at %s" $name $made $slack $corner]
     if {$slack < 0} {
       incr low
     }

@@ -126,6 +126,9 @@ REPAIR_HOLD_MARGIN_PS ?= 3
 # for them, the timer takes wire-load models (EST-0027), and one such net read 131.8 ps routed
 # (runs/signoff-fourth.rst). The ECO's threshold swaps after the route mend such nets.
 REPAIR_SLEW_MARGIN ?= 20
+# A second pass of slew and setup repair on global-route parasitics before the detailed route (1),
+# or none (0)
+REPAIR_GRT_PASS ?= 0
 # Clock nets slower than this at a load get wires of double spacing (none if empty)
 REPAIR_CLOCK_NDR_PS ?=
 REPAIR_GUIDES ?= all
@@ -137,6 +140,7 @@ REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_S
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
   REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=$(REPAIR_DESIGN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
+  REPAIR_GRT_PASS=$(REPAIR_GRT_PASS) \
   REPAIR_WIRES=$(REPAIR_WIRES) REPAIR_CLOCK_NDR_PS=$(REPAIR_CLOCK_NDR_PS) REPAIR_LIST_STEM=$(REPAIR_LIST_STEM)
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl $(REPAIR_SETTINGS)
 
@@ -156,6 +160,10 @@ ECO_VARIANT = eco
 # pin, but the spaced clock net, rerouted among kept wires, came out 12 um longer with 70 more vias
 # and read 138.7 ps at a leaf buffer (runs/eco-hold-round.rst).
 ECO_WIRES ?= all
+# Hold endpoints listed on the start, at each corner with the ECO's margins: those under this slack
+# get a buffer. At 3 ps, one endpoint listed at 3 ps or more read -2.1 ps at FF after the full
+# reroute (runs/signoff-seventh.rst).
+ECO_HOLD_MARGIN_PS ?= 10
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/medellin_ge/$(ECO_VARIANT)
 ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/final.tcl \
@@ -163,7 +171,8 @@ ECO_INPUTS = flow/flow.mk flow/config.mk flow/route.tcl flow/hold_cells.tcl flow
   constraints/func.sdc eco/margins.sdc eco/slew_swap.tcl
 ECO_STEP = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) REPAIR_START=eco_start.odb \
   REPAIR_START_SDC=eco_start.sdc REPAIR_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/eco/margins.sdc' \
-  REPAIR_SETUP_MARGIN_PS=5 REPAIR_CLOCK_NDR_PS=110 REPAIR_WIRES=$(ECO_WIRES) --eval
+  REPAIR_SETUP_MARGIN_PS=5 REPAIR_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) REPAIR_CLOCK_NDR_PS=110 \
+  REPAIR_WIRES=$(ECO_WIRES) REPAIR_GRT_PASS=1 --eval
 ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_repair_list_$$(ECO_CORNER)' eco-step ECO_CORNER=
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
@@ -178,7 +187,7 @@ ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
 # at SS and on hold at FF at a scan input (runs/eco-hold-round.rst), and with every wire cleared in
 # the first round it has not run.
 ECO_HOLD_ROUND ?= 0
-ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 \
+ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 REPAIR_GRT_PASS=0 \
   REPAIR_WIRES=changed REPAIR_CLOCK_NDR_PS=
 ECO_HOLD_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \
   RUN_LOG_NAME_STEM=5_4_hold_list_$$(ECO_CORNER)' eco-step $(ECO_HOLD_SETTINGS) ECO_CORNER=
@@ -195,7 +204,8 @@ ECO_SWAP = $(ECO_STEP) 'eco-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slew_s
   SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) SWAP_SDC="$$(REPAIR_SDC)" SWAP_STEP=$$(SWAP_STEP) CORNERS=$$(SWAP_CORNER) \
   RUN_LOG_NAME_STEM=5_5_slew_swap_$$(SWAP_STEP)' eco-step
 
-$(eval $(call flow_hash,eco,$(ECO_INPUTS),final,ECO_WIRES=$(ECO_WIRES) ECO_HOLD_ROUND=$(ECO_HOLD_ROUND)))
+$(eval $(call flow_hash,eco,$(ECO_INPUTS),final,ECO_WIRES=$(ECO_WIRES) ECO_HOLD_ROUND=$(ECO_HOLD_ROUND) \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)))
 
 .PHONY: eco
 eco: $(FLOW_STAMPS)/eco.done
@@ -216,7 +226,7 @@ ifeq ($(ECO_HOLD_ROUND),1)
 	if cat $(ECO_FLOW_RESULTS)/hold_round_hold_fast.txt $(ECO_FLOW_RESULTS)/hold_round_hold_slow.txt | grep -q .; then \
 	  $(ECO_HOLD_APPLY) && grep -q "^repair: done" $(ECO_FLOW_LOGS)/5_4_hold.log; \
 	else \
-	  echo "flow: no hold endpoint under $(REPAIR_HOLD_MARGIN_PS) ps on the routed repair, so no second round"; \
+	  echo "flow: no hold endpoint under $(ECO_HOLD_MARGIN_PS) ps on the routed repair, so no second round"; \
 	  cp $(ECO_FLOW_RESULTS)/5_4_repair.odb $(ECO_FLOW_RESULTS)/5_4_hold.odb; \
 	fi
 else

@@ -212,138 +212,245 @@ if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
 }
 
-# Find the new and the resized cells
-set new_cells 0
-set resized_cells 0
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $states_before $name]} {
-    incr new_cells
-    dict set changed_cells $name 1
-  } elseif {[lindex [dict get $states_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized_cells
-    dict set changed_cells $name 1
-  }
-}
-set removed_cells 0
-dict for {name state} $states_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed_cells
-  }
-}
-puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before]"
-
-# Undo each resize that no longer fits in its place, so that no cell of the start moves. Every cell
-# of the start holds its own footprint, a resized one its footprint before the resize; a resize is
-# kept when the larger footprint lies inside a row and overlaps no footprint but its own, the resizes
-# kept before it included. The first check, against unchanged cells and the core's right edge alone,
-# let two resized neighbours overlap and cells pass the L's inner row ends, and the legalizer then
-# moved 5 cells of the start (runs/signoff-fourth.rst).
-set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set taken {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $states_before $name]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  if {[dict exists $changed_cells $name]} {
-    set x1 [expr {$x0 + [[[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]] getWidth]}]
-  }
-  dict set taken [$box yMin] $name [list $x0 $x1]
-}
-set undone 0
-foreach name [lsort [dict keys $changed_cells]] {
-  if {![dict exists $states_before $name]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set y [$box yMin]
-  set fits 0
-  if {[dict exists $row_spans $y]} {
-    foreach span [dict get $row_spans $y] {
-      if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
-        set fits 1
-        break
-      }
+# Count the new and the resized cells, and the cells of the start that are gone
+proc count_changes {states_before} {
+  set block [ord::get_db_block]
+  set new_cells 0
+  set resized_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states_before $name]} {
+      incr new_cells
+    } elseif {[lindex [dict get $states_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized_cells
     }
   }
-  if {$fits} {
-    dict for {other span} [dict get $taken $y] {
-      if {$other ne $name && [lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
-        set fits 0
-        break
-      }
+  set removed_cells 0
+  dict for {name state} $states_before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_cells
     }
   }
-  if {$fits} {
-    dict set taken $y $name [list [$box xMin] [$box xMax]]
-  } else {
-    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
-    dict unset changed_cells $name
-    incr resized_cells -1
-    incr undone
-  }
+  puts "repair: $new_cells cells added, $resized_cells resized, $removed_cells removed, of [dict size $states_before] in the start"
 }
-puts "repair: $undone resizes undone, since the larger cell did not fit in place"
-puts "repair: $new_cells cells added and $resized_cells resized, of [dict size $states_before] in the start"
 
-# Legalize the new cells alone: every cell of the start, a resized one too, stays where it is
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[dict exists $states_before [$inst getName]]} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Undo each resize that no longer fits in its place, so that no cell of the start moves, and
+# legalize the new cells alone. Every cell of the start holds its own footprint, a resized one its
+# footprint before the resize; a resize is kept when the larger footprint lies inside a row and
+# overlaps no footprint but its own, the resizes kept before it included. The first check, against
+# unchanged cells and the core's right edge alone, let two resized neighbours overlap and cells pass
+# the L's inner row ends, and the legalizer then moved 5 cells of the start (runs/signoff-fourth.rst).
+proc place_changes {states_before} {
+  set block [ord::get_db_block]
+  count_changes $states_before
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
-}
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
+  set resized {}
+  set taken {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states_before $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set before [lindex [dict get $states_before $name] 0]
+    if {$before ne [[$inst getMaster] getName]} {
+      set x1 [expr {$x0 + [[[ord::get_db] findMaster $before] getWidth]}]
+      lappend resized $name
+    }
+    dict set taken [$box yMin] $name [list $x0 $x1]
+  }
+  set undone 0
+  foreach name [lsort $resized] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set fits 0
+    if {[dict exists $row_spans $y]} {
+      foreach span [dict get $row_spans $y] {
+        if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
+          set fits 1
+          break
+        }
+      }
+    }
+    if {$fits} {
+      dict for {other span} [dict get $taken $y] {
+        if {$other ne $name && [lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {$fits} {
+      dict set taken $y $name [list [$box xMin] [$box xMax]]
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
+      incr undone
+    }
+  }
+  puts "repair: $undone resizes undone, since the larger cell did not fit in place"
+  count_changes $states_before
 
-set moved 0
-dict for {name state} $states_before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lrange $state 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-    incr moved
+  # Legalize the new cells alone: every cell of the start, a resized one too, stays where it is
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $states_before [$inst getName]]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-puts "repair: $moved cells of the start moved"
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
 
-# Clear the wires of every net whose pins changed or moved
-set cleared 0
-set changed_nets {}
-dict for {name terms} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
+  set moved 0
+  dict for {name state} $states_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lrange $state 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
   }
-  dict set changed_nets $name 1
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
+  puts "repair: $moved cells of the start moved"
 }
-dict for {name unused} $spaced_clock_nets {
-  if {![dict exists $changed_nets $name]} {
-    dict set changed_nets $name 1
+
+# Clear the wires of every net whose pins changed or moved since the start, and of the extra nets
+# given; return the count of wires cleared and all those nets
+proc clear_changed_wires {pins_before extra} {
+  set block [ord::get_db_block]
+  set cleared 0
+  set changed {}
+  dict for {name terms} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    dict set changed $name 1
+  }
+  foreach name [dict keys $extra] {
+    dict set changed $name 1
+  }
+  foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr cleared
     }
   }
+  return [list $cleared $changed]
 }
+
+# Worst transition on the pins of the given nets, with its pin
+proc worst_slew {nets} {
+  set worst 0.0
+  set worst_pin ""
+  foreach name [dict keys $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [format "%.1f ps at %s" $worst $worst_pin]
+}
+
+# Copy of a SPEF without the given nets. The SPEF escapes a net name's brackets, dots and dollar
+# signs, so names are compared with every backslash taken out.
+proc spef_without {source target nets} {
+  set drop {}
+  foreach name [dict keys $nets] {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set in [open $source]
+  set out [open $target w]
+  set dropped_ids {}
+  set section ""
+  set skipping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match "\*NAME_MAP*" $line]} {
+      set section names
+    } elseif {[string match "\*PORTS*" $line] || [string match "\*D_NET *" $line]} {
+      set section nets
+    }
+    if {$section eq "names" && [regexp {^\*(\d+) (\S+)} $line -> id name]
+        && [dict exists $drop [string map {\\ {}} $name]]} {
+      dict set dropped_ids "*$id" 1
+    }
+    if {[string match "\*D_NET *" $line]} {
+      set skipping [dict exists $dropped_ids [lindex $line 1]]
+      incr dropped $skipping
+    }
+    if {!$skipping} {
+      puts $out $line
+    }
+    if {$skipping && [string match "\*END*" $line]} {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
+place_changes $states_before
+lassign [clear_changed_wires $pins_before $spaced_clock_nets] cleared changed_nets
 puts "repair: wires of $cleared changed nets cleared, the spaced clock nets among them"
+
+# Judge the changed nets again on global-route parasitics, before the detailed route
+# (REPAIR_GRT_PASS = 1). The first pass times the nets that it makes by wire-load models, since the
+# start's extraction has none for them, and legalization moves new cells without changing the
+# estimates: slew buffers put over a macro were moved 16 um away and timed at 38 ps, and read up to
+# 153.8 ps routed (runs/signoff-seventh.rst). Here the changed nets are routed globally, the block is
+# estimated from the global route, the start's extraction is read again for the unchanged nets, and
+# slew and setup are repaired once more; the new changes are placed as the first pass's were.
+if {$::env(REPAIR_GRT_PASS)} {
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+  set kept_spef [file join $::env(RESULTS_DIR) ${list_stem}_kept.spef]
+  foreach corner $::env(CORNERS) {
+    set dropped [spef_without [file join $::env(RESULTS_DIR) ${list_stem}_list_$corner.spef] $kept_spef $changed_nets]
+    read_spef -corner $corner $kept_spef
+    puts "repair: start's extraction read again at $corner without $dropped changed nets, which keep the global route's"
+  }
+  puts "repair: global-route pass, worst transition on the changed nets before: [worst_slew $changed_nets]"
+  report_worst_slack -max -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  global_route -start_incremental
+  if {$::env(REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+  }
+  if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
+  }
+  place_changes $states_before
+  lassign [clear_changed_wires $pins_before $spaced_clock_nets] more changed_nets
+  incr cleared $more
+  puts "repair: global-route pass, wires of $more more changed nets cleared, [dict size $changed_nets] changed nets in all"
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    spef_without [file join $::env(RESULTS_DIR) ${list_stem}_list_$corner.spef] $kept_spef $changed_nets
+    read_spef -corner $corner $kept_spef
+  }
+  puts "repair: global-route pass, worst transition on the changed nets after: [worst_slew $changed_nets]"
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  report_worst_slack -max -digits 1
+  global_route -start_incremental
+}
 
 # Clear every other signal wire too when asked (REPAIR_WIRES=all). Routing the changed nets alone
 # once stood at over 700,000 violations and 25 GB a third of the way into the first pass, when the

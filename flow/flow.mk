@@ -178,15 +178,17 @@ ECO_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(E
 ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
   REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
 # Second hold round, on the routed repair: the listing reads the start, so it cannot see what the
-# route does to hold (runs/eco-swap.rst). Each corner's hold endpoints are listed again, alone in a
-# session, on the extraction of the routed repair; if any is listed, each gets one buffer on its
-# pin, with setup repaired as in the first round and no slew repair, and only the nets that changed
-# are routed. The clock nets keep the first round's rule and wires.
-# It is off unless ECO_HOLD_ROUND = 1: with the changed nets routed alone in both rounds it mended
-# hold at the scan-in pin, but the ECO failed sign-off on a spaced clock net's transition, on setup
-# at SS and on hold at FF at a scan input (runs/eco-hold-round.rst), and with every wire cleared in
-# the first round it has not run.
-ECO_HOLD_ROUND ?= 0
+# repair and the route do to hold (runs/eco-swap.rst). Each corner's hold endpoints are listed again,
+# alone in a session, on the extraction of the routed repair; if any is listed, each gets one buffer
+# on its pin, with setup repaired as in the first round and no slew repair, and only the nets that
+# changed are routed. The clock nets keep the first round's rule and wires.
+# It is on (ECO_HOLD_ROUND = 1). Without it, on the base of fafa09c, the first round's slew repair
+# took six of a flop's ten loads onto a buffer, its clock-to-output fell by 11 ps and an endpoint
+# listed at 10.7 ps read -4.8 ps at FF; two scan-enable pins listed at -16.8 and -15.3 ps kept -2.7
+# and -1.6 ps after their one buffer (runs/signoff-eighth.rst). With the changed nets routed alone in
+# the first round too, the round mended a scan-in pin, but that ECO failed sign-off on a spaced clock
+# net (runs/eco-hold-round.rst).
+ECO_HOLD_ROUND ?= 1
 ECO_HOLD_SETTINGS = REPAIR_START=5_4_repair.odb REPAIR_LIST_STEM=hold_round REPAIR_DESIGN=0 REPAIR_GRT_PASS=0 \
   REPAIR_WIRES=changed REPAIR_CLOCK_NDR_PS=
 ECO_HOLD_LIST = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=list CORNERS=$$(ECO_CORNER) \

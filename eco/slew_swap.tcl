@@ -1,4 +1,5 @@
-# Production-stepping ECO: threshold swaps on the routed block for the data nets' transition
+# Production-stepping ECO: threshold swaps on the routed block for the data nets' transition and
+# for setup
 #
 # The routed repair judges the nets that it makes by wire-load models, since the extraction of its
 # start holds no parasitics for them, and a few of them come out of the detailed route over the
@@ -10,8 +11,9 @@
 # swapped.
 #
 # Steps (SWAP_STEP):
-#   apply  at the slow corner: extract, swap in rounds until no data pin is over the target, and
-#          write the list of swaps
+#   apply  at the slow corner: extract, swap in rounds until no data pin is over the target, then
+#          swap the slowest cell that may change on the worst path of each endpoint under the setup
+#          margin, in rounds, and write the list of swaps
 #   write  read the routed repair again, make the listed swaps and write SWAP_OUT. The extraction
 #          rewrites the wires of the database that it reads (one net's 76 wire entries became 16),
 #          and the GDS of a database written after it lost 4 short M2 pieces at flop pins, so no
@@ -20,8 +22,8 @@
 #          overall and through each swapped cell; it fails on a hold slack under zero
 #
 # Inputs (environment): SWAP_STEP, SWAP_START (database in the results folder), SWAP_START_SDC,
-# SWAP_SDC (the mode's constraints, in order), SWAP_LIMIT_PS, SWAP_TARGET_PS, SWAP_OUT, and the
-# flow's CORNERS, RCX_RULES, ADDITIONAL_LEFS.
+# SWAP_SDC (the mode's constraints, in order), SWAP_LIMIT_PS, SWAP_TARGET_PS, SWAP_SETUP_MARGIN_PS,
+# SWAP_OUT, and the flow's CORNERS, RCX_RULES, ADDITIONAL_LEFS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -30,7 +32,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {SWAP_STEP SWAP_START SWAP_START_SDC SWAP_SDC SWAP_LIMIT_PS SWAP_TARGET_PS SWAP_OUT} {
+foreach name {SWAP_STEP SWAP_START SWAP_START_SDC SWAP_SDC SWAP_LIMIT_PS SWAP_TARGET_PS SWAP_SETUP_MARGIN_PS SWAP_OUT} {
   if {![env_var_exists_and_non_empty $name]} {
     fail "$name is not given"
   }
@@ -205,6 +207,72 @@ if {$step eq "apply"} {
       break
     }
   }
+
+  # Setup: on the worst path of each endpoint under the setup margin, give the slowest cell that may
+  # be swapped its next faster flavour, in rounds until no endpoint is under the margin. The route
+  # changes every wire, and the repair's global-route estimates are not the routed ones.
+  set setup_margin $::env(SWAP_SETUP_MARGIN_PS)
+  for {set round 1} {$round <= 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set chosen {}
+    foreach path_end $ends {
+      set slack [expr {1e12 * [$path_end slack]}]
+      set best ""
+      set best_delay -1.0
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          lassign $previous previous_pin previous_arrival
+          set cell [get_full_name [get_cells -of_objects $pin]]
+          if {$cell eq [get_full_name [get_cells -of_objects $previous_pin]]} {
+            set inst [$block findInst $cell]
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            set delay [expr {$arrival - $previous_arrival}]
+            if {$inst ne "NULL" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && [swappable $inst]
+                && [faster_master [$inst getMaster]] ne "NULL" && ![dict exists $chosen $cell] && $delay > $best_delay} {
+              set best $inst
+              set best_delay $delay
+            }
+          }
+        }
+        set previous [list $pin $arrival]
+      }
+      if {$best eq ""} {
+        dict set unmended "setup [get_full_name [$path_end pin]]" "no cell on its worst path can be swapped"
+        continue
+      }
+      dict set chosen [$best getName] [list $best_delay $slack [get_full_name [$path_end pin]]]
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    dict for {name found} $chosen {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set other [faster_master $master]
+      replace_cell [get_cells $name] [get_lib_cells */[$other getName]]
+      if {[[$inst getMaster] getName] ne [$other getName]} {
+        fail "$name kept [[$inst getMaster] getName] after the swap"
+      }
+      set out_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set out_net [[$iterm getNet] getName]
+        }
+      }
+      lappend swaps [list $name [$master getName] [$other getName] $out_net [lindex $found 1]]
+      puts [format "swap: setup round %d, %s %s -> %s, %.1f ps of the path to %s at %.1f ps" $round \
+        $name [$master getName] [$other getName] [lindex $found 0] [lindex $found 2] [lindex $found 1]]
+    }
+  }
+  set setup_left [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]]
+  puts "swap: after, $setup_left setup endpoints under $setup_margin ps at $corner"
 
   set after [data_pins_over $limit]
   set left [data_pins_over $target]

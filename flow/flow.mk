@@ -201,9 +201,12 @@ ECO_HOLD_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
 ECO_VT = LVT RVT SLVT
 ECO_SWAP_LIMIT_PS = 125
 ECO_SWAP_TARGET_PS = 122
+# Setup slack at SS that the swaps reach: after the route, one endpoint read -1.4 ps in the step's
+# own extraction and in sign-off's on the base of fafa09c (runs/signoff-eighth.rst)
+ECO_SWAP_SETUP_MARGIN_PS = 3
 ECO_SWAP = $(ECO_STEP) 'eco-step: ; $$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slew_swap.tcl ASAP7_USE_VT="$(ECO_VT)" \
   SWAP_START=5_4_hold.odb SWAP_START_SDC=5_route.sdc SWAP_OUT=5_route.odb SWAP_LIMIT_PS=$(ECO_SWAP_LIMIT_PS) \
-  SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) SWAP_SDC="$$(REPAIR_SDC)" SWAP_STEP=$$(SWAP_STEP) CORNERS=$$(SWAP_CORNER) \
+  SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) SWAP_SETUP_MARGIN_PS=$(ECO_SWAP_SETUP_MARGIN_PS) SWAP_SDC="$$(REPAIR_SDC)" SWAP_STEP=$$(SWAP_STEP) CORNERS=$$(SWAP_CORNER) \
   RUN_LOG_NAME_STEM=5_5_slew_swap_$$(SWAP_STEP)' eco-step
 
 $(eval $(call flow_hash,eco,$(ECO_INPUTS),final,ECO_WIRES=$(ECO_WIRES) ECO_HOLD_ROUND=$(ECO_HOLD_ROUND) \

@@ -78,3 +78,12 @@ reason = "scan flops are swapped in and stitched into eight chains after global 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and microcode half is a 32-bit word, so the slave decodes word addresses and ignores the byte offset"
+
+# The unit clock gate checks, which the base runs as well: without them, mutants of the SFU gate's
+# reset hold and of a lane gate's test enable survive
+[[extra_bench]]
+top = "medellin_ge_tb"
+files = ["macros/fakeram_256x64.sv", "macros/fakeram_256x128.sv", "macros/fakeram7_64x256.sv", "macros/fakeregfile_64x64.sv", "tb/medellin_ge_tb.sv", "tb/unit_gate_checks.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]

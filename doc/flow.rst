@@ -483,8 +483,8 @@ and vias differ after the route (``scripts/wire_pieces.tcl``). The base
 closes at global route instead. ``make flow-route-repair-test`` repeats
 the ten-buffer test, with every wire cleared.
 
-A second hold round on the routed repair is built as an option
-(``ECO_HOLD_ROUND = 1``, off by default). Two listing sessions, one corner
+A second hold round on the routed repair is on in the ECO
+(``ECO_HOLD_ROUND = 1``, the default). Two listing sessions, one corner
 each, list the hold endpoints under 3 ps on the extraction of the routed
 repair (files with the stem ``hold_round``). If either lists one, a repair
 session without slew repair puts one BUFx2 in front of each listed
@@ -499,9 +499,14 @@ sign-off: the spaced lane clock net, routed again among kept wires, came
 out 12 um longer with 70 more vias and read 138.7 ps at a leaf buffer, it
 delayed lane 1's capture clock so that a scan-in path missed hold by 1.2
 ps at FF, and setup at SS missed by 8.6 ps (``runs/eco-hold-round.rst``).
-The ECO therefore clears every wire (``ECO_WIRES = all``), and the second
-round stays off; with every wire cleared in the first round it has not
-run. Its repair session has both corners loaded, so its setup repair also
+The ECO therefore clears every wire in the first round (``ECO_WIRES =
+all``). With that first round on the base of fafa09c, the round listed 57
+endpoints under 10 ps at FF, four of them under zero: one whose launching
+flop's output net the slew repair had split, so that its clock-to-output
+fell by 11 ps, and three scan-enable pins that one buffer had not mended.
+It added 57 buffers, rerouted 165 nets in 20 minutes with no violation,
+and the swap step's check then read +3.9 ps of hold at FF
+(``runs/signoff-eighth.rst``). Its repair session has both corners loaded, so its setup repair also
 acts on endpoints that only such a session shows failing.
 
 A repair that keeps every clock net's wires and routes only the changed
@@ -532,8 +537,12 @@ extracts nothing, makes the listed swaps on the routed repair and writes
 the database, since the extraction rewrites the wires of the database that
 it reads: one net's 76 wire entries became 16, and the GDS of a database
 written after it lost four short M2 pieces at flop pins, which sign-off's
-``lvs`` found (``runs/eco-swap.rst``). A third session, with the fast
-corner alone, reports hold through each swapped cell and fails on any hold
+``lvs`` found (``runs/eco-swap.rst``). After the transitions, the same session swaps, on the worst path of each
+endpoint under 3 ps of setup at SS (``ECO_SWAP_SETUP_MARGIN_PS``), the
+slowest cell that may change to its next faster flavour, in rounds: on
+the ECO of fafa09c's base one swap took -1.4 ps to +6.6 ps, in the step's
+extraction and in sign-off's (``runs/signoff-eighth.rst``). A third
+session, with the fast corner alone, reports hold through each swapped cell and fails on any hold
 slack under zero, or on a swapped cell whose master is not the one that
 its last swap made (a cell can be swapped in two rounds, RVT to LVT to
 SLVT). The ECO's final steps, its views and its slew check read

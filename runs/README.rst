@@ -73,6 +73,10 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-7th`_     2026-12-22  GDS and sign-off         +18.4     0.00      +30.4/+11.3  0         0      25,587 (56.5%)
    `signoff-7th`_     2026-12-22  Checks only, failed      +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
    `signoff-7th`_     2026-12-22  ECO swap check, failed   n/a       n/a       -4.2 at FF   0         0      n/a
+   `signoff-8th`_     2026-12-22  GDS and sign-off         +18.4     0.00      +30.4/+11.3  0         0      25,587 (56.5%)
+   `signoff-8th`_     2026-12-22  ECO swap check, failed   n/a       n/a       -4.8 at FF   0         0      n/a
+   `signoff-8th`_     2026-12-22  ECO, sign-off failed     -1.4      -0.001    +6.2 at FF   0         0      n/a
+   `signoff-8th`_     2026-12-22  ECO, GDS and sign-off    +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -102,6 +106,7 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _eco-held-wires: eco-held-wires.rst
 .. _rtl-repair: rtl-repair.rst
 .. _signoff-7th: signoff-seventh.rst
+.. _signoff-8th: signoff-eighth.rst
 
 The four rows of ``signoff-fourth`` after the base's are the base's
 ``--record`` and ``--release`` runs on the same databases, and the three ECO

@@ -146,3 +146,12 @@ of the ECO at the commit that added it ended::
 
 with 29 of 30 mutants caught (96.7%) and ``record`` passing against the rows
 that the ``--record`` run wrote.
+
+Release bars
+------------
+
+``signoff run --release`` at ff45241, on the base's and the third ECO
+run's databases, each with its own ``--out``, side by side::
+
+   SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS medellin_ge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

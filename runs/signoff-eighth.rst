@@ -121,6 +121,8 @@ over 125 ps and no clock-network pin over 160 ps at any corner and mode,
 scan shift, the four-state reset check and the physical checks passed.
 ``eco-rerouted-nets`` failed, as the pending row says: 32,084 nets rerouted
 or new (56.1%), 357 of 459 clock nets drawn again.
+The base's own share, from ``make eco-hold-share`` with the base's database
+given as both, is 7.11% (4,784 hold buffers, 484.8 of 6,817.7 um2).
 The routed picture of the ECO is ``runs/signoff-eighth-eco.png``.
 
 The swap check seen failing

@@ -77,6 +77,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-8th`_     2026-12-22  ECO swap check, failed   n/a       n/a       -4.8 at FF   0         0      n/a
    `signoff-8th`_     2026-12-22  ECO, sign-off failed     -1.4      -0.001    +6.2 at FF   0         0      n/a
    `signoff-8th`_     2026-12-22  ECO, GDS and sign-off    +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
+   `signoff-8th`_     2026-12-22  make eco again, same     +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst

@@ -78,8 +78,17 @@ setup swap was made::
 
    SIGNOFF PASS medellin_ge_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and wrote the ECO's rows of ``runs/signoff.csv``. A whole ``make eco`` at
-cd01297 from the saved base has not run.
+and wrote the ECO's rows of ``runs/signoff.csv``.
+
+A whole ``make eco`` at 041ce3e (the ECO stage's inputs as at cd01297),
+from the saved base on 8 threads, then took 75 minutes and gave the same
+``5_route.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v``, byte
+for byte, as the steps run by hand; its GDS differs only in the time
+stamps of its library and structure headers (198 records, every other
+record the same). ``signoff run signoff/medellin_ge_eco.toml`` on it
+ended::
+
+   SIGNOFF PASS medellin_ge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. table:: The two revisions of the repaired RTL
 

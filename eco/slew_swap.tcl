@@ -152,6 +152,19 @@ proc swappable {inst} {
   return 1
 }
 
+# Give a cell its next faster flavour, check it, and list the swap with its net and figure in ps;
+# return the masters before and after
+proc swap_faster {inst net_name figure} {
+  set master [$inst getMaster]
+  set other [faster_master $master]
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+  if {[[$inst getMaster] getName] ne [$other getName]} {
+    fail "[$inst getName] kept [[$inst getMaster] getName] after the swap"
+  }
+  lappend ::swaps [list [$inst getName] [$master getName] [$other getName] $net_name $figure]
+  return [list [$master getName] [$other getName]]
+}
+
 if {$step eq "apply"} {
   puts "swap: $read_lefs cell LEFs read"
   extract_routed slew_swap_start
@@ -161,7 +174,7 @@ if {$step eq "apply"} {
     [llength $before] $limit $corner $worst_pin $worst_slew $worst_net]
   report_worst_slack -max -digits 1
 
-  set swaps {}
+  set ::swaps {}
   set unmended {}
   for {set round 1} {$round <= 4} {incr round} {
     set over [data_pins_over $target]
@@ -184,23 +197,17 @@ if {$step eq "apply"} {
         dict set unmended $net_name "no cell that the swap may change drives it"
         continue
       }
-      set master [$driver getMaster]
-      set other [faster_master $master]
-      if {$other eq "NULL"} {
-        dict set unmended $net_name "[$master getName] has no faster flavour of the same footprint"
+      if {[faster_master [$driver getMaster]] eq "NULL"} {
+        dict set unmended $net_name "[[$driver getMaster] getName] has no faster flavour of the same footprint"
         continue
       }
       set worst 0.0
       foreach entry $entries {
         set worst [expr {max($worst, [lindex $entry 1])}]
       }
-      replace_cell [get_cells [$driver getName]] [get_lib_cells */[$other getName]]
-      if {[[$driver getMaster] getName] ne [$other getName]} {
-        fail "[$driver getName] kept [[$driver getMaster] getName] after the swap"
-      }
-      lappend swaps [list [$driver getName] [$master getName] [$other getName] $net_name $worst]
+      lassign [swap_faster $driver $net_name $worst] from to
       puts [format "swap: round %d, %s %s -> %s, net %s at %.1f ps (%d pins over %s ps)" $round \
-        [$driver getName] [$master getName] [$other getName] $net_name $worst [llength $entries] $target]
+        [$driver getName] $from $to $net_name $worst [llength $entries] $target]
       incr swapped
     }
     if {$swapped == 0} {
@@ -237,6 +244,7 @@ if {$step eq "apply"} {
                 && [faster_master [$inst getMaster]] ne "NULL" && ![dict exists $chosen $cell] && $delay > $best_delay} {
               set best $inst
               set best_delay $delay
+              set best_net [$net getName]
             }
           }
         }
@@ -246,28 +254,16 @@ if {$step eq "apply"} {
         dict set unmended "setup [get_full_name [$path_end pin]]" "no cell on its worst path can be swapped"
         continue
       }
-      dict set chosen [$best getName] [list $best_delay $slack [get_full_name [$path_end pin]]]
+      dict set chosen [$best getName] [list $best_delay $slack [get_full_name [$path_end pin]] $best_net]
     }
     if {[dict size $chosen] == 0} {
       break
     }
     dict for {name found} $chosen {
-      set inst [$block findInst $name]
-      set master [$inst getMaster]
-      set other [faster_master $master]
-      replace_cell [get_cells $name] [get_lib_cells */[$other getName]]
-      if {[[$inst getMaster] getName] ne [$other getName]} {
-        fail "$name kept [[$inst getMaster] getName] after the swap"
-      }
-      set out_net ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set out_net [[$iterm getNet] getName]
-        }
-      }
-      lappend swaps [list $name [$master getName] [$other getName] $out_net [lindex $found 1]]
+      lassign $found delay slack endpoint net_name
+      lassign [swap_faster [$block findInst $name] $net_name $slack] from to
       puts [format "swap: setup round %d, %s %s -> %s, %.1f ps of the path to %s at %.1f ps" $round \
-        $name [$master getName] [$other getName] [lindex $found 0] [lindex $found 2] [lindex $found 1]]
+        $name $from $to $delay $endpoint $slack]
     }
   }
   set setup_left [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -287,11 +283,11 @@ if {$step eq "apply"} {
 
   # Check that no cell moved and no pin changed its net: the swap changes masters alone
   set out [open $list_file w]
-  foreach swap $swaps {
+  foreach swap $::swaps {
     puts $out [join $swap " "]
   }
   close $out
-  puts "swap: [llength $swaps] cells swapped, listed in [file tail $list_file]"
+  puts "swap: [llength $::swaps] cells swapped, listed in [file tail $list_file]"
   if {[llength $after] > 0} {
     puts "swap: [llength $after] data pins stay over $limit ps"
   }

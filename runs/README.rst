@@ -78,6 +78,8 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-8th`_     2026-12-22  ECO, sign-off failed     -1.4      -0.001    +6.2 at FF   0         0      n/a
    `signoff-8th`_     2026-12-22  ECO, GDS and sign-off    +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
    `signoff-8th`_     2026-12-22  make eco again, same     +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
+   `signoff-8th`_     2026-12-22  Release bars, base       +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
+   `signoff-8th`_     2026-12-22  Release bars, ECO        +6.6      0.00      +24.1/+6.2   n/a       0      25,706 (56.8%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -108,6 +110,13 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _rtl-repair: rtl-repair.rst
 .. _signoff-7th: signoff-seventh.rst
 .. _signoff-8th: signoff-eighth.rst
+
+The rows of ``signoff-8th`` are, in order: the base's sign-off in ``make
+signoff`` at ac83e7f and f1fd319; the ECO at ac83e7f that stopped in its
+swap check; the ECO at f1fd319 that failed sign-off on setup; the ECO of
+cd01297's swap step, signed off; the whole ``make eco`` at 041ce3e that
+gave the same database; and the ``--release`` runs of both revisions at
+ff45241.
 
 The four rows of ``signoff-fourth`` after the base's are the base's
 ``--record`` and ``--release`` runs on the same databases, and the three ECO

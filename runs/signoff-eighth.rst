@@ -43,6 +43,9 @@ extraction of the start, with the ECO's margins, showed the causes:
   ``held_address[13]``, listed at -16.8 and -15.3 ps, read -2.7 and -1.6 ps
   after their one buffer; ``s_axi_rdata[16]`` SE read -1.8 ps.
 
+The first run's ``make signoff`` also failed in ``views``, since the ECO
+had no GDS; the base's sign-off and project checks in it passed.
+
 **Second, at f1fd319** (``make signoff``, the second hold round on). The
 first round repeated the first run exactly. The second round listed 57
 endpoints under 10 ps at FF (4 under zero, the four above) and none at SS,
@@ -90,6 +93,25 @@ ended::
 
    SIGNOFF PASS medellin_ge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+At 674a000 the swap step's code was rearranged with no change in
+behaviour; its apply step, run again on that database, wrote the same list
+of 9 swaps byte for byte. The write, check and final steps were not run
+again.
+
+.. table:: The three ECO runs, each after the one before (the first row is the seventh sign-off's ECO)
+
+   ==================  =================  =================  ====================  =================
+   Run                 Hold FF (ps)       Setup SS (ps)      Data pins over 125    Result
+   ==================  =================  =================  ====================  =================
+   seventh, fafa09c    -4.2 (check)       n/a                2 after 14 swaps      swap check fail
+   first, ac83e7f      -4.8 (check)       -1.4 (step)        0 after 8 swaps       swap check fail
+   second, f1fd319     +6.2 (sign-off)    -1.4 (sign-off)    0 after 8 swaps       sign-off fail
+   third, cd01297      +6.2 (sign-off)    +6.6 (sign-off)    0 after 9 swaps       SIGNOFF PASS
+   ==================  =================  =================  ====================  =================
+
+"Check" is the swap step's hold check at FF, "step" the swap step's own
+extraction at SS; the second run's check read +3.9 ps.
+
 .. table:: The two revisions of the repaired RTL
 
    ==========================  =========================  =========================
@@ -130,8 +152,8 @@ over 125 ps and no clock-network pin over 160 ps at any corner and mode,
 scan shift, the four-state reset check and the physical checks passed.
 ``eco-rerouted-nets`` failed, as the pending row says: 32,084 nets rerouted
 or new (56.1%), 357 of 459 clock nets drawn again.
-The base's own share, from ``make eco-hold-share`` with the base's database
-given as both, is 7.11% (4,784 hold buffers, 484.8 of 6,817.7 um2).
+The base's own share, from ``make eco-hold-share`` at 8ba27b5 with the
+base's database given as both, is 7.11% (4,784 hold buffers, 484.8 of 6,817.7 um2).
 The routed picture of the ECO is ``runs/signoff-eighth-eco.png``.
 
 The swap check seen failing

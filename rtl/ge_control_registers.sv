@@ -53,6 +53,7 @@ module ge_control_registers #(
   logic        microcode_start;
   logic        holding_low_write;
   logic        holding_high_write;
+  logic        holding_high_commit;
   logic        immediate_answer;
   logic        microcode_answer;
   logic        reset_answer;
@@ -74,6 +75,7 @@ module ge_control_registers #(
   logic [31:0] status_value;
   logic [31:0] read_value;
   logic [63:0] holding;
+  logic [31:0] written_high;
   logic        error;
 
   // Decode the register word; the slave passes listed addresses only
@@ -98,6 +100,10 @@ module ge_control_registers #(
   assign holding_low_write  = write_access & microcode_allowed & ~request_address[2];
   assign holding_high_write = write_access & microcode_allowed & request_address[2];
   assign microcode_start    = start & microcode_allowed & (~request_write | request_address[2]);
+
+  // Keep an upper-half write's value in written_high until the memory write, which is also the edge
+  // that registers its OKAY. A write that a core reset refuses then leaves the holding register as it was.
+  assign holding_high_commit = microcode_done & microcode_write;
 
   // Merge strobed bytes
   assign byte_mask   = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
@@ -189,7 +195,10 @@ module ge_control_registers #(
       holding[31:0] <= merged_low;
     end
     if (holding_high_write) begin
-      holding[63:32] <= merged_high;
+      written_high <= merged_high;
+    end
+    if (holding_high_commit) begin
+      holding[63:32] <= written_high;
     end
     if (microcode_start) begin
       microcode_write   <= request_write;
@@ -212,7 +221,7 @@ module ge_control_registers #(
   end
 
   assign response       = {error, 1'b0};
-  assign microcode_data = holding;
+  assign microcode_data = {written_high, holding[31:0]};
   assign irq_level      = |(sticky & irq_enable);
 
 endmodule

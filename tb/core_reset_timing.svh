@@ -9,6 +9,7 @@
   localparam int ACCESS_KINDS = 5;
 
   localparam int TIMING_WORD = SCRATCH_WORD + 16;
+  localparam int HOLDING_WORD = TIMING_WORD + 19;
   localparam int SECOND_RESPONSE_WATCH = 12;
 
   // Cycle number of the latest axi_clk edge
@@ -172,6 +173,29 @@
     end
   endtask
 
+  // Holding register after a write against the core reset
+  int holding_wrong = 0;
+
+  // Write byte 0 of the upper half of HOLDING_WORD, which also copies the rest of the holding register into it
+  // Only bytes 3 to 1 show the holding register, so each judged write flips bit 31 of the upper half it replaces.
+  task automatic holding_check(input logic [31:0] lower, input logic [31:0] holding_high, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] upper;
+    data = {~holding_high[31:8], holding_high[7:0] ^ 8'($urandom_range(255, 1))};
+    expected = {holding_high[31:8], data[7:0]};
+    write_expect(microcode_address(HOLDING_WORD, 1'b1), data, 4'h1, OKAY, {what, ", then a byte 0 write"});
+    read_register(microcode_address(HOLDING_WORD, 1'b1), upper);
+    microcode_known[HOLDING_WORD] = {upper, lower};
+    microcode_known_valid[HOLDING_WORD] = 1'b1;
+    if (upper != expected) begin
+      holding_wrong++;
+      fail({what, $sformatf(", then a byte 0 write of %02h left the upper half of word %0d at %08h", data[7:0],
+                            HOLDING_WORD, upper),
+            $sformatf(", expected %08h from the holding register's %08h", expected, holding_high)});
+    end
+  endtask
+
   // Outcome counts of one sweep
   int answered_okay = 0;
   int answered_error = 0;
@@ -234,7 +258,7 @@
       MICROCODE_WRITE: begin
         address = microcode_address(index, 1'b1);
         microcode_write(index, {$urandom, $urandom});
-        value = $urandom;
+        value = microcode_known[index][63:32] ^ ($urandom | 32'h8000_0000);
       end
       default: begin
       end
@@ -347,6 +371,9 @@
             microcode_known[index] = {value, lower};
           end
           microcode_check(index, {what, ", the word afterwards"});
+          holding_check(lower, response == OKAY ? value : word_before[63:32],
+                        $sformatf("%s: %s with edge R at hand-over + %0d", what, response_name(response),
+                                  core_reset_edge - taken_cycle));
         end
       end
       default: begin
@@ -376,11 +403,13 @@
     for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
       answered_okay = 0;
       answered_error = 0;
+      holding_wrong = 0;
       for (int offset = -6; offset <= 7; offset++) begin
         access_against_reset(kind, offset, 1'b0);
       end
-      progress($sformatf("%s against the assertion: %0d OKAY, %0d SLVERR", access_name(kind), answered_okay,
-                         answered_error));
+      progress($sformatf("%s against the assertion: %0d OKAY, %0d SLVERR%s", access_name(kind), answered_okay,
+                         answered_error,
+                         kind == MICROCODE_WRITE ? $sformatf(", %0d holding register wrong", holding_wrong) : ""));
     end
     for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
       answered_okay = 0;
@@ -403,6 +432,8 @@
   int pulse_error = 0;
   int pulse_inconsistent = 0;
   int pulse_off_model = 0;
+  int lead_one_hits = 0;
+  int lead_two_hits = 0;
 
   function automatic string pulse_write_name(input int kind);
     return kind == REGISTER_WRITE ? "IRQ_ENABLE write" : "upper-half microcode write";
@@ -413,7 +444,9 @@
   endfunction
 
   // Offer a write one clk cycle after a bus edge when late is set, and pulse rst_n low for width cycles from offset cycles on
-  task automatic pulse_against_write(input int kind, input bit late, input int width, input int offset);
+  // The lead is the number of clk edges from the hand-over to edge R.
+  task automatic pulse_against_write(input int kind, input bit late, input int width, input int offset,
+                                     output longint lead);
     logic [13:0] address;
     logic [31:0] value;
     logic [31:0] lower;
@@ -452,7 +485,7 @@
       address = microcode_address(PULSE_WORD, 1'b1);
       microcode_write(PULSE_WORD, {$urandom, $urandom});
       word_before = microcode_known[PULSE_WORD];
-      value = word_before[63:32] ^ ($urandom | 32'h1);
+      value = word_before[63:32] ^ ($urandom | 32'h8000_0001);
       lower = word_before[31:0] ^ 32'h5a5a_5a5a;
       write_expect(microcode_address(PULSE_WORD, 1'b0), lower, 4'hf, OKAY, "microcode lower half before a reset pulse");
     end
@@ -506,6 +539,7 @@
       found = $sformatf("word %0d %016h (before %016h)", PULSE_WORD, word_after, word_before);
     end
     expect_answer(kind, taken_cycle, expected_response, expected_cycle, acknowledged);
+    lead = core_reset_edge - taken_cycle;
 
     // A write acknowledged on edge R is answered OKAY, but the reset clears IRQ_ENABLE on that same edge
     if (kind == REGISTER_WRITE) begin
@@ -552,11 +586,21 @@
                        response == OKAY && acknowledged < core_reset_edge ? "to rise" : "to stay low"));
       end
     end
+
+    // Check the holding register that the write left
+    if (kind == MICROCODE_WRITE) begin
+      lead_one_hits += lead == 1;
+      lead_two_hits += lead == 2;
+      holding_check(lower, response == OKAY ? value : word_before[63:32],
+                    $sformatf("%s: %s with edge R at hand-over + %0d", what, response_name(response), lead));
+    end
   endtask
 
   // Both writes against pulses of 1 to 3 cycles, falling 0 to 14 cycles after the offer, on both phases of axi_clk_en
   task automatic pulses_against_writes;
     int kinds[2];
+    longint lead;
+    string holding;
     kinds = '{MICROCODE_WRITE, REGISTER_WRITE};
     foreach (kinds[k]) begin
       for (int late = 0; late < 2; late++) begin
@@ -564,14 +608,64 @@
         pulse_error = 0;
         pulse_inconsistent = 0;
         pulse_off_model = 0;
+        holding_wrong = 0;
+        lead_one_hits = 0;
+        lead_two_hits = 0;
         for (int width = 1; width <= PULSE_WIDTH_LIMIT; width++) begin
           for (int offset = 0; offset <= PULSE_OFFSET_LIMIT; offset++) begin
-            pulse_against_write(kinds[k], late[0], width, offset);
+            pulse_against_write(kinds[k], late[0], width, offset, lead);
           end
         end
-        progress($sformatf("%s offered %s, against rst_n pulses: %0d OKAY, %0d SLVERR, %0d inconsistent, %0d off the model",
+        holding = "";
+        if (kinds[k] == MICROCODE_WRITE) begin
+          holding = $sformatf(", %0d holding register wrong, edge R at hand-over + 1 in %0d and + 2 in %0d", holding_wrong,
+                              lead_one_hits, lead_two_hits);
+        end
+        progress($sformatf("%s offered %s, against rst_n pulses: %0d OKAY, %0d SLVERR, %0d inconsistent, %0d off the model%s",
                            {pulse_write_name(kinds[k]), "s"}, offer_phase_name(late[0]), pulse_okay, pulse_error,
-                           pulse_inconsistent, pulse_off_model));
+                           pulse_inconsistent, pulse_off_model, holding));
       end
+    end
+  endtask
+
+  // Pulse widths against which edge R is placed one and two edges after the hand-over
+  localparam int HOLDING_PULSE_WIDTHS = 6;
+  localparam int HOLDING_PULSE_WIDTH [HOLDING_PULSE_WIDTHS] = '{1, 2, 3, 6, 12, 20};
+
+  // Upper-half microcode writes with edge R one and two edges after the hand-over, on both phases of axi_clk_en
+  // The slave hands a write over 4 cycles after an offer just after a bus edge, and 3 after a late one.
+  task automatic holding_against_pulses;
+    int offset;
+    int placed;
+    int off_edge;
+    longint lead;
+    for (int late = 0; late < 2; late++) begin
+      pulse_okay = 0;
+      pulse_error = 0;
+      pulse_inconsistent = 0;
+      pulse_off_model = 0;
+      holding_wrong = 0;
+      placed = 0;
+      off_edge = 0;
+      for (int w = 0; w < HOLDING_PULSE_WIDTHS; w++) begin
+        for (int planned_lead = 1; planned_lead <= 2; planned_lead++) begin
+          offset = planned_lead - 1 + (late ? 3 : 4);
+          pulse_against_write(MICROCODE_WRITE, late[0], HOLDING_PULSE_WIDTH[w], offset, lead);
+          if (lead == planned_lead) begin
+            placed++;
+          end else begin
+            off_edge++;
+            fail({$sformatf("%s offered %s, rst_n low for %0d cycles from %0d cycles after the offer",
+                            pulse_write_name(MICROCODE_WRITE), offer_phase_name(late[0]), HOLDING_PULSE_WIDTH[w], offset),
+                  $sformatf(": edge R at hand-over + %0d, planned for + %0d", lead, planned_lead)});
+          end
+        end
+      end
+      progress({$sformatf("%s offered %s, edge R at hand-over + 1 and + 2, rst_n low for %0d to %0d cycles: ",
+                          {pulse_write_name(MICROCODE_WRITE), "s"}, offer_phase_name(late[0]), HOLDING_PULSE_WIDTH[0],
+                          HOLDING_PULSE_WIDTH[HOLDING_PULSE_WIDTHS - 1]),
+                $sformatf("%0d placed, %0d off their edge, %0d OKAY, %0d SLVERR, %0d inconsistent, %0d off the model, ",
+                          placed, off_edge, pulse_okay, pulse_error, pulse_inconsistent, pulse_off_model),
+                $sformatf("%0d holding register wrong", holding_wrong)});
     end
   endtask

@@ -1080,6 +1080,8 @@
     reset_against_accesses();
     progress("upper-half microcode and IRQ_ENABLE writes against short rst_n pulses");
     pulses_against_writes();
+    progress("upper-half microcode writes with edge R one and two edges after the hand-over");
+    holding_against_pulses();
     reset_first_cycle_access();
     progress("core reset with SFU words in flight");
     reset_in_sfu_traffic();

@@ -13,9 +13,10 @@ production-stepping ECO and its first runs, and rows R30 and R31 from the
 clean build of d4c7b53, its ECO and their sign-off runs, rows R32 and
 R33 from the ECO of the clean build of c00982c, rows R34 to R36 from
 the threshold swaps and the routes that followed it, rows R37 and R38
-from the second hold round with the changed nets routed alone, and rows R39
+from the second hold round with the changed nets routed alone, rows R39
 to R41 from tests of the laid-out release 1.0 with short core resets and
-output stalls.
+output stalls, and row R42 from a test of the repaired RTL with core
+resets against upper-half microcode writes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -527,3 +528,22 @@ output stalls.
        has ``out_ready`` high and records waiting required to take one, at
        ``LANES`` 2 and 3. Passes. Fails on the RTL of 14bd267 with 69 lost
        cycles at ``LANES`` 2 and 63 at 3.
+   * - R42
+     - An upper-half microcode write refused with SLVERR by a core reset
+       still changed the holding register. Its upper half took the write's
+       data on the edge that started the access, and a reset before the
+       memory write, two edges later, cancelled only the write. A later upper-half write with
+       partial strobes then stored the refused bytes. A reset whose edge R
+       fell one or two ``clk`` edges after the hand-over ended so, for any
+       pulse width.
+     - High
+     - The write's data waits in a register of its own (``written_high``
+       in ``ge_control_registers``), the memory is written from it, and the
+       holding register's upper half takes it on the memory write's edge,
+       which also registers the OKAY.
+     - Bench run ``core_reset``: after each upper-half write placed against
+       the reset, a write of byte 0 to another word and a read of it show
+       the holding register, and 24 placements put edge R exactly one and
+       two edges after the hand-over with pulses of 1 to 20 cycles, at
+       ``LANES`` 2 and 3. Passes. Fails on the RTL of fafa09c with 38
+       wrong holding registers, every one a refused write.

@@ -418,8 +418,9 @@ are its rules:
                                                                ``LOOP_START`` holds the value after OKAY and
                                                                reads 0 after SLVERR (release)
    Microcode read   Lower half of a scratch word               The data, and the word unchanged
-   Microcode write  Upper half of a scratch word, after a      The new word after OKAY, the old one after SLVERR.
-                    lower-half write (assertion)               After a release only the upper half is compared,
+   Microcode write  Upper half of a scratch word, after a      The new word after OKAY, the old one after SLVERR,
+                    lower-half write (assertion)               and the holding register's upper half (assertion).
+                                                               After a release only the upper half is compared,
                                                                since the holding register has no reset value
    ===============  =========================================  ===================================================
 
@@ -454,6 +455,23 @@ registers it, the register value and ``irq`` must then also equal the
 model's, and a second response fails the run as above. The run prints the
 OKAY, SLVERR, inconsistent and off-model counts for each write and phase.
 
+A refused upper-half write must also leave the holding register as it was.
+After each microcode write placed against the assertion or a pulse, the run
+writes byte 0 of the upper half of word 915 with ``WSTRB`` 1, which copies
+the rest of the holding register into that word, and reads it back. Bytes 3
+to 1 must hold the judged write's data after OKAY and the upper half that it
+would have replaced after SLVERR. The judged write always inverts bit 31 of
+that half, so the two cases differ in the bytes that are read. Each wrong
+half fails the run, and the sweep lines count them.
+
+The pulse sweep places edge R one or two ``clk`` edges after the hand-over
+only three times for each phase. A further loop therefore places an
+upper-half write with edge R exactly one and exactly two edges after the
+hand-over, for pulses of 1, 2, 3, 6, 12 and 20 cycles, on both phases (24
+placements). A placement whose edge R lands elsewhere fails the run. Every
+one of them is refused, since the write is acknowledged three edges after
+the hand-over.
+
 .. table:: Outcomes of the single accesses (``+seed=18``)
 
    ===============  ==================  ====================
@@ -469,21 +487,27 @@ OKAY, SLVERR, inconsistent and off-model counts for each write and phase.
 
 .. table:: Outcomes of the writes against short pulses (``+seed=18``)
 
-   ====================  ==========================  ====  ======
-   Write                 Offered                     OKAY  SLVERR
-   ====================  ==========================  ====  ======
-   Microcode upper half  Just after a bus edge       28    17
-   Microcode upper half  One cycle after a bus edge  30    15
-   ``IRQ_ENABLE``        Just after a bus edge       34    11
-   ``IRQ_ENABLE``        One cycle after a bus edge  36    9
-   ====================  ==========================  ====  ======
+   ====================  ==============================  ====  ======
+   Write                 Offered                         OKAY  SLVERR
+   ====================  ==============================  ====  ======
+   Microcode upper half  Just after a bus edge           28    17
+   Microcode upper half  One cycle after a bus edge      30    15
+   ``IRQ_ENABLE``        Just after a bus edge           34    11
+   ``IRQ_ENABLE``        One cycle after a bus edge      36    9
+   Microcode upper half  Just after a bus edge, edge R   0     12
+                         one and two edges after the
+                         hand-over
+   Microcode upper half  One cycle after a bus edge,     0     12
+                         edge R as above
+   ====================  ==============================  ====  ======
 
 The run passes on the design with seeds 1 to 8 and 18, at ``LANES = 2`` and
 at ``LANES = 3``. No placement is inconsistent or off the model, and the
 counts are the same for every seed and both lane counts, because the random
 point within a cycle moves no edge.
 
-It fails on the RTL of release 1.0 (``runs/rtl-repair.rst``).
+It fails on the RTL of release 1.0 (``runs/rtl-repair.rst``), and on the RTL
+of fafa09c with 38 wrong holding registers (``runs/rtl-repair-holding.rst``).
 
 Output stalls
 ~~~~~~~~~~~~~

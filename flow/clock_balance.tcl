@@ -322,8 +322,11 @@ proc hang_macros {lead} {
 # over a wide area, and their routed edge then breaks the slew limit. It also leaves trunk nets
 # with two or three loads at the end of a long wire (clknet_1_0_0_clk: 130 um to two leaf
 # buffers, 136.7 ps at SS routed, runs/eco-first.rst), so nets of two loads and more are taken.
+# With registers_only set, only the pins of registers and clock gates are judged, and the cut falls
+# where the larger part's extent is least, which sets a far register apart. The macros keep the
+# lead that hang_macros gave them.
 set ::clock_split_count 0
-proc split_slow_clock_nets {target_ps} {
+proc split_slow_clock_nets {target_ps {registers_only 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set split 0
@@ -340,6 +343,10 @@ proc split_slow_clock_nets {target_ps} {
         continue
       }
       lappend loads $iterm
+      set load_master [[$iterm getInst] getMaster]
+      if {$registers_only && ([string match BUF* [$load_master getName]] || [$load_master isBlock])} {
+        continue
+      }
       set slew [get_property [sta_pin $iterm] slew_max]
       if {$slew > $worst} {
         set worst $slew
@@ -358,6 +365,18 @@ proc split_slow_clock_nets {target_ps} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
     set half [expr {[llength $keyed] / 2}]
+    if {$registers_only} {
+      set first [lindex $keyed 0 0]
+      set last [lindex $keyed end 0]
+      set least ""
+      for {set i 1} {$i < [llength $keyed]} {incr i} {
+        set extent [expr {max([lindex $keyed [expr {$i - 1}] 0] - $first, $last - [lindex $keyed $i 0])}]
+        if {$least eq "" || $extent < $least} {
+          set least $extent
+          set half $i
+        }
+      }
+    }
     foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
       # Number the buffers on from an earlier call's
       while {[$block findInst "clkbuf_split_$::clock_split_count"] ne "NULL"} {

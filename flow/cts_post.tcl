@@ -36,6 +36,14 @@ global_connect
 estimate_parasitics -placement
 report_balance final
 
+# Split the nets whose registers' edge is still slow. Sign-off holds register clock pins to 60 ps
+# at TT, and a register placed 110 um from its leaf buffer read 90.2 ps here at SS and 109.6 ps
+# routed at TT (runs/signoff-ninth.rst).
+puts "clock: [split_slow_clock_nets 50 1] buffers added on nets with slow register pins"
+global_connect
+estimate_parasitics -placement
+report_balance registers
+
 # Time with the built tree: port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -196,7 +196,12 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
       continue
     }
     set delayed($pin_name) 1
-    set pin [get_pins $pin_name]
+    set pin [get_pins -quiet $pin_name]
+
+    # Buffer an output port endpoint at the port's own pin
+    if {[llength $pin] == 0 && [llength [get_ports -quiet $pin_name]] == 1} {
+      set pin [sta::get_port_pin [get_ports $pin_name]]
+    }
     if {[llength $pin] != 1} {
       error "repair: hold endpoint $pin_name not found"
     }

@@ -89,7 +89,8 @@ Stages and settings
    Repair, before               ``flow/place.tcl``         Frees ``scan_mode`` for slew repair
    Clock tree, before           ``flow/cts.tcl``           Sets the clock wire model
    Clock tree, after            ``flow/cts_post.tcl``      Splits slow branch nets, balances gates and
-                                                           macros, rereads the SDC, repairs
+                                                           macros, splits nets with slow register
+                                                           pins, rereads the SDC, repairs
    Global route and final       ``flow/route.tcl``         Gives M8 and M9 their resistance, frees
                                                            ``scan_mode`` for slew repair
    ===========================  =========================  ===========================================
@@ -388,6 +389,17 @@ the free ones (the AXI gate got 17 delay buffers), and the macros about
    the pins slowed the registers below it by up to 200 ps.
 #. Clock buffers left without a load are removed.
 
+Sign-off holds the clock pins of registers to 60 ps at TT, far below the
+160 ps that the splits above aim at. A register that placement pulls away
+from its leaf's other loads leaves a long wire at the end of the tree,
+which the estimates read short: a register 110 um from its leaf read 90.2 ps
+at SS here and 109.6 ps routed at TT (``runs/signoff-ninth.rst``). After
+balancing, every net whose register or clock-gate pins read over 50 ps on
+the estimates is therefore split once more, judged by those pins alone. Its
+loads are cut where the larger part's extent is least, which gives a far
+register a buffer of its own. The macros' pins are not judged, so that
+they keep their lead.
+
 Every step prints its figures, which ``runs/cts-second.rst`` records. The
 hook then sets ``clock_tree_built``, reads the SDC again so that the port
 budgets count from the registers' mean clock arrival, and repairs setup and
@@ -436,8 +448,8 @@ the flow's own extraction: 3 ps by default, 10 ps in the ECO
 (``ECO_HOLD_MARGIN_PS``), since the ECO routes the whole block again and an
 endpoint listed at 3 ps or more read -2.1 ps at FF after that reroute
 (``runs/signoff-seventh.rst``). The repair session then takes out the fill and decap cells,
-repairs transitions, puts one BUFx2 in front of each listed endpoint and
-repairs setup. Transitions are repaired to 80% of the limit
+repairs transitions, puts one BUFx2 in front of each listed endpoint (on
+an output port's own pin) and repairs setup. Transitions are repaired to 80% of the limit
 (``REPAIR_SLEW_MARGIN = 20``), since the first ECO's reroute added up to
 13.6% to pins that had met 90% (``runs/eco-first.rst``). Flop and clock
 gate sizes are barred, and clock cells are left alone. Every cell of the

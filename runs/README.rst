@@ -80,6 +80,12 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-8th`_     2026-12-22  make eco again, same     +6.6      0.00      +24.1/+6.2   0         0      25,706 (56.8%)
    `signoff-8th`_     2026-12-22  Release bars, base       +18.4     0.00      +30.4/+11.3  n/a       0      25,587 (56.5%)
    `signoff-8th`_     2026-12-22  Release bars, ECO        +6.6      0.00      +24.1/+6.2   n/a       0      25,706 (56.8%)
+   `rtl-repair-2`_    2026-12-23  Bench only               n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-9th`_     2026-12-23  GDS, sign-off failed     +1.1      0.00      +44.3/+7.7   0         0      25,605 (56.6%)
+   `signoff-9th`_     2026-12-23  ECO repair, stopped      n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-9th`_     2026-12-23  GDS and sign-off         +8.7      0.00      +43.6/+9.6   0         0      25,608 (56.6%)
+   `signoff-9th`_     2026-12-23  ECO, sign-off failed     +5.9      0.00      +36.4/+10.0  0         0      25,714 (56.8%)
+   `signoff-9th`_     2026-12-23  Clock tree, stopped      n/a       n/a       n/a          n/a       n/a    n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -110,6 +116,8 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _rtl-repair: rtl-repair.rst
 .. _signoff-7th: signoff-seventh.rst
 .. _signoff-8th: signoff-eighth.rst
+.. _rtl-repair-2: rtl-repair-holding.rst
+.. _signoff-9th: signoff-ninth.rst
 
 The rows of ``signoff-8th`` are, in order: the base's sign-off in ``make
 signoff`` at ac83e7f and f1fd319; the ECO at ac83e7f that stopped in its
@@ -153,6 +161,14 @@ transition limit given three ways. The last
 ``check-faults`` row is release 1.0's ECO rebuilt at c4b938f, on which the
 clock-wire check of ``make eco-rerouted-nets`` was seen to fail; it had no
 sign-off run.
+
+The rows of ``signoff-9th`` are, in order: the base of c9a0675 from an
+empty build folder, whose sign-off in ``make signoff`` at eade743 failed
+``clocks``; its ECO in the same run, stopped in the repair step on an
+output port endpoint; the base laid out again from the clock tree at
+76c6f1a and signed off in ``make signoff`` at ed8d538; the ECO of that
+base, whose sign-off failed ``electrical``; and the clock tree of
+f131541, stopped after its stage on a misread log.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

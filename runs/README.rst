@@ -86,6 +86,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-9th`_     2026-12-23  GDS and sign-off         +8.7      0.00      +43.6/+9.6   0         0      25,608 (56.6%)
    `signoff-9th`_     2026-12-23  ECO, sign-off failed     +5.9      0.00      +36.4/+10.0  0         0      25,714 (56.8%)
    `signoff-9th`_     2026-12-23  Clock tree, stopped      n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-9th`_     2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,606 (56.6%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -167,8 +168,9 @@ empty build folder, whose sign-off in ``make signoff`` at eade743 failed
 ``clocks``; its ECO in the same run, stopped in the repair step on an
 output port endpoint; the base laid out again from the clock tree at
 76c6f1a and signed off in ``make signoff`` at ed8d538; the ECO of that
-base, whose sign-off failed ``electrical``; and the clock tree of
-f131541, stopped after its stage on a misread log.
+base, whose sign-off failed ``electrical``; the clock tree of f131541,
+stopped after its stage on a misread log; and the base of 41e8d10, laid
+out again from the clock tree and signed off by ``signoff run`` alone.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

@@ -151,3 +151,26 @@ at SS were read with ``make eco-data-slew`` and a 95 ps clock limit: after
 that net (133.2 ps), the slowest were ``u_vertex_in.input_clk`` at 109.8 ps
 (one load, which no split can change), ``clknet_3_0_0_clk_regs`` at 99.8 ps,
 and the two ``clk_regs`` nets above at 97.0 and 95.2 ps.
+
+Third base, at 41e8d10
+----------------------
+
+``make final`` from the clock tree took 61 minutes. ``signoff run`` on it
+(not inside ``make signoff``) ended::
+
+   PASS  clocks       16 of 16 items passed, 450 s
+   SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with setup +13.8 / +167.4 / +252.7 ps at SS / TT / FF, hold +46.9 / +27.9 /
++8.9 ps, 52,819 placed cells, skew 87.8 ps, 114.0 mW and IR drop 2.95%.
+The worst register clock pin is 47.4 ps at TT (``u_vertex_in.beat_last``).
+``make project-checks`` passed (its ``ir-regions`` was run again after the
+sign-off run, which it had overtaken).
+
+``make eco-data-slew`` on this base with sign-off's extraction and a
+100 ps clock limit found no clock-network pin over 100 ps at SS or FF; the
+worst at SS is ``clkbuf_0_u_vertex_in.input_clk/A`` at 94.2 ps. The
+failed ECO's net had read 154.9 ps on the second base. The ECO of this base
+was started and its repair step spaced no clock net (none over 110 ps), but
+it had not finished when the session's runs ended, so this base has no ECO
+and no sign-off of one.

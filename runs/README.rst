@@ -86,7 +86,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-9th`_     2026-12-23  GDS and sign-off         +8.7      0.00      +43.6/+9.6   0         0      25,608 (56.6%)
    `signoff-9th`_     2026-12-23  ECO, sign-off failed     +5.9      0.00      +36.4/+10.0  0         0      25,714 (56.8%)
    `signoff-9th`_     2026-12-23  Clock tree, stopped      n/a       n/a       n/a          n/a       n/a    n/a
-   `signoff-9th`_     2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,606 (56.6%)
+   `signoff-9th`_     2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,607 (56.6%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst

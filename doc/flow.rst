@@ -361,10 +361,8 @@ reached 169 ps routed, over the 160 ps limit. Before balancing, each tree
 net of two loads or more whose estimated edge is over 100 ps is split
 across the longer side of its loads' box into two halves, each driven by a
 new BUFx24 at the mean of its loads and the net's driver, and the split
-runs once more after balancing, for nets over 80 ps. The production
-stepping holds clock pins to 125 ps, and a net of 18 leaf buffers that read
-95.9 ps after balancing, under the first split's 100 ps, reached 133.2 ps at
-SS in an ECO (``runs/signoff-ninth.rst``). Nets of two or three loads were left alone
+runs once more after balancing, for nets over 80 ps, since the production
+stepping holds clock pins to 125 ps (``runs/signoff-ninth.rst``). Nets of two or three loads were left alone
 until c00982c: ``clknet_1_0_0_clk``, a 130 um wire to two leaf buffers,
 read 110 ps estimated and 136.7 ps routed at SS, over the ECO's 125 ps
 (``runs/eco-first.rst``). Six nets are split since (``runs/hold-cells.rst``).

@@ -30,10 +30,9 @@ report_balance balanced
 
 # Split again the nets that balancing left slow. The delay buffers that balancing adds change the
 # trunk nets after the first split: clknet_1_0_0_clk, a 130 um wire to two leaf buffers, came out
-# at 110 ps estimated and 136.7 ps routed at SS (runs/eco-first.rst). The production stepping
-# holds clock pins to 125 ps, and clknet_2_0_0_gen_lane[0].u_lane.lane_clk, 18 leaf buffers under
-# 90 ps here, read 133.2 ps at SS in the ECO of 76c6f1a (runs/signoff-ninth.rst), so the target
-# is lower than the first split's.
+# at 110 ps estimated and 136.7 ps routed at SS (runs/eco-first.rst). The target is below the
+# first split's, since the production stepping holds clock pins to 125 ps and a net read 95.9 ps
+# here and 133.2 ps routed (runs/signoff-ninth.rst).
 puts "clock: [split_slow_clock_nets 80] buffers added on slow nets of the balanced tree"
 global_connect
 estimate_parasitics -placement

@@ -87,6 +87,7 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-9th`_     2026-12-23  ECO, sign-off failed     +5.9      0.00      +36.4/+10.0  0         0      25,714 (56.8%)
    `signoff-9th`_     2026-12-23  Clock tree, stopped      n/a       n/a       n/a          n/a       n/a    n/a
    `signoff-9th`_     2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,607 (56.6%)
+   `signoff-9th`_     2026-12-23  ECO repair, stopped      n/a       n/a       n/a          0         n/a    n/a
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -170,7 +171,9 @@ output port endpoint; the base laid out again from the clock tree at
 76c6f1a and signed off in ``make signoff`` at ed8d538; the ECO of that
 base, whose sign-off failed ``electrical``; the clock tree of f131541,
 stopped after its stage on a misread log; and the base of 41e8d10, laid
-out again from the clock tree and signed off by ``signoff run`` alone.
+out again from the clock tree and signed off by ``signoff run`` alone;
+and its ECO, stopped by hand after the global-route pass of its repair, so
+that the work could land between runs.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

@@ -75,7 +75,8 @@ at ed8d538 ran sign-off on it::
    SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The worst register clock pin is now 37.1 ps at TT
-(``u_axi_slave.s_axi_rdata[30]``). Setup is +8.7 ps at SS, on the same
+(``u_axi_slave.s_axi_rdata[30]``). Its routed picture was committed as
+``runs/signoff-ninth.png`` at 7ca3671 and replaced by the third base's. Setup is +8.7 ps at SS, on the same
 input path as the first base's (``out_ready`` to
 ``u_vertex_out.out_data[12]``), and hold +9.6 ps at FF
 (``u_vertex_in.beat_data[224]`` to an input buffer's data pin).
@@ -171,6 +172,47 @@ sign-off run, which it had overtaken).
 100 ps clock limit found no clock-network pin over 100 ps at SS or FF; the
 worst at SS is ``clkbuf_0_u_vertex_in.input_clk/A`` at 94.2 ps. The
 failed ECO's net had read 154.9 ps on the second base. The ECO of this base
-was started and its repair step spaced no clock net (none over 110 ps), but
-it had not finished when the session's runs ended, so this base has no ECO
-and no sign-off of one.
+was started beside the sign-off run. Its repair step spaced no clock net
+(none over 110 ps) and its global-route pass left 98.0 ps at worst on the
+changed nets, and it was then stopped before the full reroute, so that the
+work could land between runs. This base has no ECO and no sign-off of one.
+Since e41d384 a comment of ``flow/cts_post.tcl`` differs from 41e8d10's,
+so the next ``make`` lays the base out again from the clock tree with the
+same commands.
+
+Worst paths of this base (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of its sign-off run)::
+
+   Startpoint: u_sequencer.w_out_word[1]$_DFF_P_
+   Endpoint: gen_lane[1].u_clip_pack.record_data[163]$_DFF_P_
+      1.6022   data required time
+     -1.5885   data arrival time
+      0.0138   slack (MET)
+
+   Startpoint: gen_lane[1].u_lane.emit_element[43]$_DFF_P_
+   Endpoint: gen_lane[1].u_lane.emit_data[11]$_DFF_P_
+      0.3290   data required time
+     -0.3379   data arrival time
+      0.0089   slack (MET)
+
+The routed picture of this base is ``runs/signoff-ninth.png``.
+
+Before and after
+----------------
+
+.. table:: Bases and ECOs of the RTL of fafa09c (eighth sign-off) and of c9a0675
+
+   ========================  ===============  ===============  ===============  ===============
+   Figure                    fafa09c base     c9a0675 base     76c6f1a base     41e8d10 base
+   ========================  ===============  ===============  ===============  ===============
+   Base sign-off             PASS, 30         FAIL, clocks     PASS, 30         PASS, 30
+   Setup SS (ps)             +18.4            +1.1             +8.7             +13.8
+   Hold FF (ps)              +11.3            +7.7             +9.6             +8.9
+   Register clock pin, TT    43.9 ps          109.6 ps         37.1 ps          47.4 ps
+   Placed cells              52,901           52,889           52,863           52,819
+   Skew (ps)                 51.7             n/a              74.1             87.8
+   ECO sign-off              PASS, 30         not reached      FAIL,            not run to the
+                                                               electrical       end
+   ECO worst clock pin, SS   97.4 ps          n/a              133.2 ps         n/a (base:
+                                                                                94.2 ps)
+   ========================  ===============  ===============  ===============  ===============

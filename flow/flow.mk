@@ -119,6 +119,11 @@ REPAIR_START_SDC ?= 5_1_grt.sdc
 REPAIR_SDC ?= $(CURDIR)/constraints/func.sdc
 REPAIR_SETUP_MARGIN_PS ?= 10
 REPAIR_HOLD_MARGIN_PS ?= 3
+# Delay at which each hold buffer (BUFx2_ASAP7_75t_R) is counted when a listed endpoint gets a chain
+# of them: the least that one added in a chain at FF on the ECO of 41e8d10's base (12.4 ps). There,
+# one buffer each left three scan-enable pins listed at -32.3, -30.1 and -15.4 ps at FF at -18.5,
+# -15.7 and -1.5 ps after the reroute, and one more each left -7.0 ps at FF (runs/signoff-tenth.rst).
+REPAIR_HOLD_BUFFER_PS ?= 12
 # Slew is repaired on the extraction of the start, ahead of a detailed route that reroutes the
 # changed block. In the first ECO two data pins met the 10% margin's 112.5 ps before the reroute
 # and read 125.4 and 127.8 ps after it (up to 13.6% more, runs/eco-first.rst), so the margin is 20%.
@@ -138,6 +143,7 @@ REPAIR_DESIGN ?= 1
 REPAIR_LIST_STEM ?= repair
 REPAIR_SETTINGS = REPAIR_START=$(REPAIR_START) REPAIR_START_SDC=$(REPAIR_START_SDC) \
   REPAIR_SDC='$(REPAIR_SDC)' REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R \
+  REPAIR_HOLD_BUFFER_PS=$(REPAIR_HOLD_BUFFER_PS) \
   REPAIR_LIST_CORNERS='fast slow' REPAIR_DESIGN=$(REPAIR_DESIGN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP=1 \
   REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_LIMIT=0 REPAIR_GUIDES=$(REPAIR_GUIDES) \
   REPAIR_GRT_PASS=$(REPAIR_GRT_PASS) \

@@ -179,11 +179,16 @@ if {$::env(REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 }
 
-# Delay each listed hold endpoint by one buffer on its own pin. The buffers' names begin with hold,
-# by which the ECO's hold-share check counts them, and carry the listing's stem, so that a second
-# round's names do not meet the first's.
+# Delay each listed hold endpoint by a chain of buffers on its own pin, enough to bring its listed
+# slack up to the listing's margin with each buffer counted at REPAIR_HOLD_BUFFER_PS, and one at
+# least. The buffers' names begin with hold, by which the ECO's hold-share check counts them, and
+# carry the listing's stem, so that a second round's names do not meet the first's.
 set hold_buffers 0
 set limit $::env(REPAIR_HOLD_LIMIT)
+set buffer_ps $::env(REPAIR_HOLD_BUFFER_PS)
+if {!([string is double -strict $buffer_ps] && $buffer_ps > 0)} {
+  error "repair: REPAIR_HOLD_BUFFER_PS '$buffer_ps' is not a delay over zero"
+}
 foreach corner $::env(REPAIR_LIST_CORNERS) {
   set file [file join $::env(RESULTS_DIR) ${list_stem}_hold_$corner.txt]
   if {![file exists $file]} {
@@ -196,6 +201,11 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
       continue
     }
     set delayed($pin_name) 1
+    set slack [lindex $line 1]
+    if {![string is double -strict $slack]} {
+      error "repair: hold list $file has no slack for $pin_name"
+    }
+    set chain [expr {max(1, int(ceil(($::env(REPAIR_HOLD_MARGIN_PS) - $slack) / $buffer_ps)))}]
     set pin [get_pins -quiet $pin_name]
 
     # Buffer an output port endpoint at the port's own pin
@@ -205,9 +215,15 @@ foreach corner $::env(REPAIR_LIST_CORNERS) {
     if {[llength $pin] != 1} {
       error "repair: hold endpoint $pin_name not found"
     }
-    insert_buffer -buffer_cell $::env(REPAIR_HOLD_CELL) -load_pins $pin -buffer_name hold_${list_stem}_$hold_buffers \
-      -net_name hold_${list_stem}_net_$hold_buffers
-    incr hold_buffers
+    # Each buffer goes between the pin and the one before it
+    for {set link 0} {$link < $chain && !($limit > 0 && $hold_buffers >= $limit)} {incr link} {
+      insert_buffer -buffer_cell $::env(REPAIR_HOLD_CELL) -load_pins $pin -buffer_name hold_${list_stem}_$hold_buffers \
+        -net_name hold_${list_stem}_net_$hold_buffers
+      incr hold_buffers
+    }
+    if {$chain > 1} {
+      puts "repair: $link hold buffers in a chain on $pin_name, listed at $slack ps"
+    }
   }
 }
 puts "repair: $hold_buffers hold buffers"

@@ -449,8 +449,14 @@ the flow's own extraction: 3 ps by default, 10 ps in the ECO
 (``ECO_HOLD_MARGIN_PS``), since the ECO routes the whole block again and an
 endpoint listed at 3 ps or more read -2.1 ps at FF after that reroute
 (``runs/signoff-seventh.rst``). The repair session then takes out the fill and decap cells,
-repairs transitions, puts one BUFx2 in front of each listed endpoint (on
-an output port's own pin) and repairs setup. Transitions are repaired to 80% of the limit
+repairs transitions, puts a chain of BUFx2 in front of each listed
+endpoint (on an output port's own pin) and repairs setup. The chain has
+as many buffers as bring the listed slack up to the margin, each counted at
+``REPAIR_HOLD_BUFFER_PS`` (12 ps, the least that one added in a chain at
+FF), and one at least; a pin listed at both corners takes its count from
+the FF listing. On the base of 41e8d10, one buffer a round left two
+scan-enable pins listed at -32.3 and -30.1 ps at FF at -7.0 and -4.1 ps
+after both rounds (``runs/signoff-tenth.rst``). Transitions are repaired to 80% of the limit
 (``REPAIR_SLEW_MARGIN = 20``), since the first ECO's reroute added up to
 13.6% to pins that had met 90% (``runs/eco-first.rst``). Flop and clock
 gate sizes are barred, and clock cells are left alone. Every cell of the
@@ -498,10 +504,10 @@ the ten-buffer test, with every wire cleared.
 
 A second hold round on the routed repair is on in the ECO
 (``ECO_HOLD_ROUND = 1``, the default). Two listing sessions, one corner
-each, list the hold endpoints under 3 ps on the extraction of the routed
-repair (files with the stem ``hold_round``). If either lists one, a repair
-session without slew repair puts one BUFx2 in front of each listed
-endpoint, repairs setup as the first round does, legalizes the new cells
+each, list the hold endpoints under the ECO's 10 ps on the extraction of
+the routed repair (files with the stem ``hold_round``). If either lists
+one, a repair session without slew repair puts a chain of BUFx2, counted
+as in the first round, in front of each listed endpoint, repairs setup as the first round does, legalizes the new cells
 alone and routes only the nets whose pins changed (``ECO_HOLD_SETTINGS``);
 the clock nets keep the first round's rule and wires. If neither lists
 one, the routed repair goes on unchanged. With the changed nets routed

@@ -185,9 +185,9 @@ ECO_APPLY = $(ECO_STEP) 'eco-step: ; $$(REPAIR_RUN) REPAIR_STEP=apply \
   REPAIR_OUT=$$(abspath $$(FLOW_RESULTS))/5_4_repair.odb RUN_LOG_NAME_STEM=5_4_repair' eco-step
 # Second hold round, on the routed repair: the listing reads the start, so it cannot see what the
 # repair and the route do to hold (runs/eco-swap.rst). Each corner's hold endpoints are listed again,
-# alone in a session, on the extraction of the routed repair; if any is listed, each gets one buffer
-# on its pin, with setup repaired as in the first round and no slew repair, and only the nets that
-# changed are routed. The clock nets keep the first round's rule and wires.
+# alone in a session, on the extraction of the routed repair; if any is listed, each gets a chain of
+# buffers on its pin, counted as in the first round, with setup repaired as in the first round and
+# no slew repair, and only the nets that changed are routed. The clock nets keep the first round's rule and wires.
 # It is on (ECO_HOLD_ROUND = 1). Without it, on the base of fafa09c, the first round's slew repair
 # took six of a flop's ten loads onto a buffer, its clock-to-output fell by 11 ps and an endpoint
 # listed at 10.7 ps read -4.8 ps at FF; two scan-enable pins listed at -16.8 and -15.3 ps kept -2.7

@@ -88,6 +88,12 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-9th`_     2026-12-23  Clock tree, stopped      n/a       n/a       n/a          n/a       n/a    n/a
    `signoff-9th`_     2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,607 (56.6%)
    `signoff-9th`_     2026-12-23  ECO repair, stopped      n/a       n/a       n/a          0         n/a    n/a
+   `signoff-10th`_    2026-12-23  GDS and sign-off         +13.8     0.00      +46.9/+8.9   0         0      25,607 (56.6%)
+   `signoff-10th`_    2026-12-23  ECO swap check, failed   n/a       n/a       -7.0 at FF   0         0      n/a
+   `signoff-10th`_    2026-12-23  ECO, stopped for memory  n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-10th`_    2026-12-23  Empty folder, stopped    n/a       n/a       n/a          n/a       n/a    n/a
+   `signoff-10th`_    2026-12-23  ECO, sign-off failed     +7.8      0.00      +37.9/+9.9   0         0      25,712 (56.8%)
+   `signoff-10th`_    2026-12-23  Both, GDS and sign-off   +7.8      0.00      +37.9/+9.9   0         0      25,712 (56.8%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -120,6 +126,7 @@ layout, and their area is the cell and macro area that sign-off reports.
 .. _signoff-8th: signoff-eighth.rst
 .. _rtl-repair-2: rtl-repair-holding.rst
 .. _signoff-9th: signoff-ninth.rst
+.. _signoff-10th: signoff-tenth.rst
 
 The rows of ``signoff-8th`` are, in order: the base's sign-off in ``make
 signoff`` at ac83e7f and f1fd319; the ECO at ac83e7f that stopped in its
@@ -174,6 +181,15 @@ stopped after its stage on a misread log; and the base of 41e8d10, laid
 out again from the clock tree and signed off by ``signoff run`` alone;
 and its ECO, stopped by hand after the global-route pass of its repair, so
 that the work could land between runs.
+
+The rows of ``signoff-10th`` are, in order: the base laid out again from
+the clock tree in ``make signoff`` at 081b3b8, with its sign-off; the ECO
+of that run, stopped by its swap check; the ECO on a copy at 7 threads,
+stopped for memory; the run from an empty folder in a second clone,
+stopped in its routing stage; the ECO at dc3450f, whose sign-off failed
+only on a stale pending row; and ``make signoff`` at ecf283d, which signed
+off both revisions (the figures are the ECO's; the base's are those of the
+first row).
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

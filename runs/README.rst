@@ -94,6 +94,8 @@ layout, and their area is the cell and macro area that sign-off reports.
    `signoff-10th`_    2026-12-23  Empty folder, stopped    n/a       n/a       n/a          n/a       n/a    n/a
    `signoff-10th`_    2026-12-23  ECO, sign-off failed     +7.8      0.00      +37.9/+9.9   0         0      25,712 (56.8%)
    `signoff-10th`_    2026-12-23  Both, GDS and sign-off   +7.8      0.00      +37.9/+9.9   0         0      25,712 (56.8%)
+   `signoff-10th`_    2026-12-23  Release bars, base       +13.8     0.00      +46.9/+8.9   n/a       0      25,607 (56.6%)
+   `signoff-10th`_    2026-12-23  Release bars, ECO        +7.8      0.00      +37.9/+9.9   n/a       0      25,712 (56.8%)
    =================  ==========  =======================  ========  ========  ===========  ========  =====  ================
 
 .. _synth-lanes2: synth-lanes2.rst
@@ -189,7 +191,7 @@ stopped for memory; the run from an empty folder in a second clone,
 stopped in its routing stage; the ECO at dc3450f, whose sign-off failed
 only on a stale pending row; and ``make signoff`` at ecf283d, which signed
 off both revisions (the figures are the ECO's; the base's are those of the
-first row).
+first row); and the ``--release`` runs of both at 5a028b8.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, written by ``signoff run signoff/medellin_ge.toml --record``, which

@@ -157,3 +157,15 @@ both revisions were written.
 
 The routed picture of the ECO is ``runs/signoff-tenth-eco.png``; that of
 the base is ``runs/signoff-ninth.png``.
+
+Release bars
+------------
+
+``signoff run --release`` at 5a028b8 on the databases of that run, each
+with its own ``--out``, side by side::
+
+   SIGNOFF PASS medellin_ge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS medellin_ge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI at 5a028b8, from a fresh clone with an empty home folder, passed in 18
+minutes 43 seconds beside those two runs.

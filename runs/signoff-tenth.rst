@@ -169,3 +169,38 @@ with its own ``--out``, side by side::
 
 CI at 5a028b8, from a fresh clone with an empty home folder, passed in 18
 minutes 43 seconds beside those two runs.
+
+Worst paths of the ECO
+----------------------
+
+From ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the
+ECO's sign-off in ``make signoff`` at ecf283d::
+
+   Startpoint: u_sequencer.w_out_enable$_DFF_P_
+   Endpoint: gen_lane[1].u_clip_pack.record_data[164]$_DFF_P_
+      1.6064   data required time
+     -1.5986   data arrival time
+      0.0078   slack (MET)
+
+   Startpoint: gen_lane[1].u_lane.emit_element[42]$_DFF_P_
+   Endpoint: gen_lane[0].u_clip_pack.record_data[67]$_DFF_P_
+      0.3397   data required time
+     -0.3496   data arrival time
+      0.0099   slack (MET)
+
+Before and after
+----------------
+
+.. table:: ECOs of the base of 41e8d10
+
+   ===========================  ==================  ==================
+   Figure                       ECO at 081b3b8      ECO at dc3450f
+   ===========================  ==================  ==================
+   Hold buffers, first round    39                  47 (chains 4, 4, 3)
+   Second hold round            12 endpoints        5 endpoints
+   Swap check, hold at FF       -7.0 ps, FAIL       +9.6 ps, PASS
+   ECO sign-off                 not reached         PASS, 30 (ecf283d)
+   Setup SS / hold FF (ps)      n/a                 +7.8 / +9.9
+   Placed cells                 n/a                 54,007
+   Worst clock pin, SS          n/a                 98.6 ps
+   ===========================  ==================  ==================
